@@ -77,7 +77,7 @@ The register port is a request and acknowledge port on `reg_clk`. The host raise
 
 A request crosses to the core through two synchronizer flops, is performed there, and is acknowledged through two more in the `reg_clk` domain. An access therefore takes about four `reg_clk` cycles and a few core cycles.
 
-For verification, let `j` be the first rising edge of `clk` at which `reg_req` is sampled high, with the core out of reset. A register write is performed at edge `j + 2`, so the register holds the new value from cycle `j + 2`. A `SET_INDEX` write arms the update from cycle `j + 2`, and the shadow set is ready (`SHADOW_READY`) from cycle `j + 2 + LOAD_CYCLES`. A window access is performed at edge `j + 2` unless the loader holds the SRAM in that cycle, and then in the first cycle that it does not. `LOAD_CYCLES` is given in `duc_pkg` and in the reference model.
+For verification, let `r` be the rising edge of `reg_clk` at which the bridge takes the request (`reg_req` sampled high, the bridge idle), and `j` the first rising edge of `clk` after `r`, with the core out of reset. A `clk` edge at the same instant as `r` does not count. A register write is performed at edge `j + 2`, so the register holds the new value from cycle `j + 2`. A `SET_INDEX` write arms the update from cycle `j + 2`, and the shadow set is ready (`SHADOW_READY`) from cycle `j + 2 + LOAD_CYCLES`. A window access is performed at edge `j + 2` unless the loader holds the SRAM in that cycle, and then in the first cycle that it does not. `LOAD_CYCLES` is given in `duc_pkg` and in the reference model.
 
 Register map
 ------------

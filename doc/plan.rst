@@ -175,14 +175,17 @@ The slot's four rotator samples `s[4n+k]` enter the rotators in cycle `B(n) + NC
      - Cycles
      - Meaning
    * - `NCO_LATENCY`
-     - set at integration
+     - 21
      - from `B(n)` to the rotators
    * - `SUM_LATENCY`
-     - set at integration
+     - 33
      - from `B(n)` to the band sum
    * - `DAC_LATENCY`
-     - set at integration
+     - 45
      - from `B(n)` to the DAC bus
+   * - `LOAD_CYCLES`
+     - 5
+     - from a performed `SET_INDEX` write to a ready shadow set
    * - `FILL_CYCLES`
      - 192
      - DAC mute after a reset or a realign

@@ -38,10 +38,10 @@ package duc_pkg;
   localparam logic [15:0] ROTATOR_GAIN_INVERSE = 16'd19898;
 
   // Slot timing, in core cycles from the slot boundary
-  localparam int NCO_LATENCY = 0;
-  localparam int SUM_LATENCY = 0;
-  localparam int DAC_LATENCY = 0;
-  localparam int LOAD_CYCLES = 0;
+  localparam int NCO_LATENCY = 21;
+  localparam int SUM_LATENCY = 33;
+  localparam int DAC_LATENCY = 45;
+  localparam int LOAD_CYCLES = 5;
   localparam int FILL_CYCLES = 192;
   localparam int BAND_FILL_CYCLES = 128;
 

@@ -1,0 +1,110 @@
+// Halfband 1
+
+module halfband_shared
+  import duc_pkg::*;
+(
+  input  logic               clk,
+  input  logic               y_valid,
+  input  logic signed [15:0] y_a_i,
+  input  logic signed [15:0] y_a_q,
+  input  logic signed [15:0] y_b_i,
+  input  logic signed [15:0] y_b_q,
+  output logic signed [15:0] u_a_i,
+  output logic signed [15:0] u_a_q,
+  output logic signed [15:0] u_b_i,
+  output logic signed [15:0] u_b_q,
+  output logic               u_valid,
+  output logic               saturated
+);
+
+  localparam int K = HALFBAND_1_UNIQUE;
+  localparam int LANES = 4;
+
+  // Real lanes in the order A-I, A-Q, B-I, B-Q
+  logic signed [15:0] sample [LANES];
+  logic signed [15:0] history [LANES][2 * K - 1];
+  logic [3:1]         slot_cycle;
+  logic [1:0]         select;
+  logic signed [15:0] taps [2 * K];
+  logic signed [15:0] filtered;
+  logic               clamped;
+  logic [1:0]         filtered_lane;
+  logic signed [15:0] held [LANES - 1];
+  logic               held_clamp [LANES - 1];
+
+  assign sample[0] = y_a_i;
+  assign sample[1] = y_a_q;
+  assign sample[2] = y_b_i;
+  assign sample[3] = y_b_q;
+
+  // Count the cycles of the slot from the valid
+  always_ff @(posedge clk) begin
+    slot_cycle <= {slot_cycle[2:1], y_valid};
+  end
+
+  assign select = {slot_cycle[2] | slot_cycle[3], slot_cycle[1] | slot_cycle[3]};
+
+  // Shift the delay lines after the last lane has read the new sample
+  always_ff @(posedge clk) begin
+    if (slot_cycle[3]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        history[lane][0] <= sample[lane];
+        for (int k = 1; k < 2 * K - 1; k++) begin
+          history[lane][k] <= history[lane][k - 1];
+        end
+      end
+    end
+  end
+
+  // Select one real lane a cycle
+  always_comb begin
+    taps[0] = sample[select];
+    for (int k = 1; k < 2 * K; k++) begin
+      taps[k] = history[select][k - 1];
+    end
+  end
+
+  halfband_lane #(
+    .K        (K),
+    .COEF     (HALFBAND_1_COEF),
+    .TAG_WIDTH(2)
+  ) filter (
+    .clk      (clk),
+    .taps     (taps),
+    .tag_in   (select),
+    .result   (filtered),
+    .saturated(clamped),
+    .tag_out  (filtered_lane)
+  );
+
+  // Hold the first three filtered lanes until the fourth is done
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES - 1; lane++) begin
+      if (filtered_lane == 2'(lane)) begin
+        held[lane] <= filtered;
+        held_clamp[lane] <= clamped;
+      end
+    end
+  end
+
+  // Issue the pass-through sample two cycles ahead of the filtered one
+  always_ff @(posedge clk) begin
+    if (filtered_lane == 1) begin
+      u_a_i <= history[0][K];
+      u_a_q <= history[1][K];
+      u_b_i <= history[2][K];
+      u_b_q <= history[3][K];
+    end else if (filtered_lane == 3) begin
+      u_a_i <= held[0];
+      u_a_q <= held[1];
+      u_b_i <= held[2];
+      u_b_q <= filtered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    u_valid <= filtered_lane[0];
+    saturated <= filtered_lane == 3 && (held_clamp[0] || held_clamp[1] || held_clamp[2] || clamped);
+  end
+
+endmodule
