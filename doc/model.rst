@@ -1,0 +1,99 @@
+Reference model
+===============
+
+The reference model in model/duc_model.py computes, cycle by cycle, what `duc` drives on its DAC bus and holds in `STATUS`, from the pin values at each rising edge of `clk` and the register writes performed in the core. Every requantization, clamp and rotator step is done as in the specification, so a live DAC cycle must match the RTL bit for bit. The halfband coefficients come from model/halfband_design.py, and the slot timing constants are the ones in `duc_pkg`. The model needs only Python 3 and numpy.
+
+Run the tests with::
+
+   python3 model/test_model.py
+
+They also hold the coefficients and timing constants of `duc_pkg` to the model's, so run them after you change either.
+
+Using the model
+---------------
+
+.. code-block:: python
+
+   from duc_model import DucModel, CONTROL_ADDRESS, SET_INDEX_ADDRESS, unpack_dac
+
+   duc = DucModel(composite_taps=23)
+   duc.register_write(20, CONTROL_ADDRESS, 1)
+   duc.register_write(21, SET_INDEX_ADDRESS, 0)
+   outputs = duc.run(pins)
+   valid, data = outputs[300]
+   samples = unpack_dac(data)
+   status = duc.status[300]
+
+Each entry of `pins` holds the values sampled at one rising edge, starting at edge 0, in this order: `rst_n`, `band_a_valid`, `band_a_i`, `band_a_q`, `band_b_valid`, `band_b_i`, `band_b_q`, `frame_strobe`. Band samples can be given as signed values or as 16-bit patterns. The list must begin with `rst_n` low, because the design is unknown until its first reset.
+
+Give register writes in cycle order, before you call `run`. The cycle of a write is the cycle from which the register holds the new value, which is edge `j + 2` of the interface's verification timing. A write in a cycle in which the core is in reset is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Meaning
+   * - `run(pins)`
+     - one `(dac_valid, dac_data)` pair for each cycle, as held in the cycle that begins at that edge, and `(None, None)` before the first reset
+   * - `status`
+     - the `STATUS` word held in each cycle, `None` before the first reset
+   * - `boundaries`
+     - the slot boundaries `B(n)`, with `n = 0` for the first slot after the latest reset
+   * - `core`
+     - the core state after the last cycle, for example `core.active_taps` and `core.sram`
+
+The module also gives the arithmetic on its own, which the unit testbenches can use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Returns
+   * - `requantize(value, shift)`
+     - `(result, saturated)`, rounded half to even and clamped to 16 bits
+   * - `rotate(i, q, phase_word)`
+     - `(i, q, saturated)` of the rotator for a 24-bit phase
+   * - `halfband_filtered(window, coefficients)`
+     - `(result, saturated)` of one filtered output, window newest sample first, `2K` samples long
+   * - `fir_output(direct_history, cross_history, direct_taps, cross_taps)`
+     - `((i, q), saturated)` of one band of the coupled FIR, histories newest sample first
+   * - `set_words(taps)`, `set_taps(words)`
+     - the two SRAM words of one sub-filter's set, and back
+   * - `window_address(sram, word, high)`
+     - the register address of one half of an SRAM word
+   * - `pack_dac(samples)`, `unpack_dac(data)`
+     - the 128-bit DAC word from four `(i, q)` samples, and back
+
+Cycle conventions
+-----------------
+
+The first edge at which `rst_n` is sampled low is `c`. The core is in reset from edge `c + 2`, and the DAC bus is muted from that cycle. The first edge at which `rst_n` is sampled high again is `c'`. Edge `c' + 4` is the first normal edge, has slot phase 0 and starts the `FILL_CYCLES` mute.
+
+A frame strobe sampled at edge `t` makes `t + 1` an update point. The band enables, the armed update and `SHADOW_READY` are taken as held in cycle `t`, so a write performed at `t + 1` waits for the next strobe. An earlier update counts as waiting for its NCO words while its apply cycle `U + NCO_LATENCY` is later than `t`.
+
+Sticky flags are visible in `STATUS` from the cycle of their event. A write of one to a flag clears it from its own cycle, unless an event sets it in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Cycle of the event
+   * - `UNDERRUN`, `OVERRUN`
+     - `B(n)` of the slot, unless a realign cut the slot short
+   * - `REALIGN`
+     - the update point after the strobe
+   * - `SAT_FIR`, and `SAT_BAND` from halfbands 1 and 2
+     - `B(n) + NCO_LATENCY`
+   * - `SAT_BAND` from a rotator or the band sum
+     - `B(n) + SUM_LATENCY + k`
+   * - `SAT_OUT`
+     - `B(n) + DAC_LATENCY + k`
+
+A clamp counts only if the DAC bus is live in its cycle. A clamp in a band's own stages (its FIR output, its halfband 1 lanes, halfband 2 and its rotator) counts only while the band's sum mask is on.
+
+Where the model differs from the RTL
+------------------------------------
+
+The model keeps the datapath as delay lines of samples and zeroes them at reset, while the RTL flushes its datapath under the mute. A disabled band keeps running in the model, and its sum mask hides it. The two therefore agree on every live cycle and may differ on muted ones. After a realign, the slot that was cut short maps some samples to the same cycle, and the later sample is the one driven. Those cycles are muted.
+
+The SRAMs and the staged half-word are not reset in the design, and the model starts them at zero.
