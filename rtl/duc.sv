@@ -330,7 +330,8 @@ module duc
   logic signed [15:0] u_b_i;
   logic signed [15:0] u_b_q;
   logic               u_valid;
-  logic               halfband_1_saturated;
+  logic               halfband_1_a_saturated;
+  logic               halfband_1_b_saturated;
 
   halfband_shared halfband_1 (
     .clk       (clk),
@@ -344,7 +345,8 @@ module duc
     .u_b_i     (u_b_i),
     .u_b_q     (u_b_q),
     .u_valid   (u_valid),
-    .saturated (halfband_1_saturated)
+    .saturated_a (halfband_1_a_saturated),
+    .saturated_b (halfband_1_b_saturated)
   );
 
   // Halfband 2, NCO and rotator of band A
@@ -468,9 +470,8 @@ module duc
 
   // Count clamps of a band path only while its mask is on, because a stopped path holds stale samples
   assign saturation_fir = fir_saturated;
-  assign saturation_band = halfband_1_saturated
-                         | (mask_a & (halfband_2_a_saturated | rotator_a_saturated))
-                         | (mask_b & (halfband_2_b_saturated | rotator_b_saturated))
+  assign saturation_band = (mask_a & (halfband_1_a_saturated | halfband_2_a_saturated | rotator_a_saturated))
+                         | (mask_b & (halfband_1_b_saturated | halfband_2_b_saturated | rotator_b_saturated))
                          | sum_saturated;
   assign saturation_out = composite_saturated;
 

@@ -14,7 +14,8 @@ module halfband_shared
   output logic signed [15:0] u_b_i,
   output logic signed [15:0] u_b_q,
   output logic               u_valid,
-  output logic               saturated
+  output logic               saturated_a,
+  output logic               saturated_b
 );
 
   localparam int K = HALFBAND_1_UNIQUE;
@@ -104,7 +105,8 @@ module halfband_shared
 
   always_ff @(posedge clk) begin
     u_valid <= filtered_lane[0];
-    saturated <= filtered_lane == 3 && (held_clamp[0] || held_clamp[1] || held_clamp[2] || clamped);
+    saturated_a <= filtered_lane == 3 && (held_clamp[0] || held_clamp[1]);
+    saturated_b <= filtered_lane == 3 && (held_clamp[2] || clamped);
   end
 
 endmodule
