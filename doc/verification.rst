@@ -1,0 +1,103 @@
+Mallorca-DUC verification
+=========================
+
+The top-level testbench, `duc_tb` in tb/duc_tb.sv, drives `duc` at its pins and checks everything that it returns. It compares the DAC bus with the reference model (Reference model) in every cycle from the first reset on: `dac_valid` always, and `dac_data` bit for bit. It also plays register accesses on `reg_clk` and checks each read, the one-cycle acknowledge and a zero `reg_rdata` outside it. The testbench was written from the specification and the interface document, without the RTL.
+
+Running the testbench
+---------------------
+
+Each run is one set of vectors in tests/cases/, which tests/gen_cases.py writes from the model. Regenerate them after you change the model or the generator, and commit the result::
+
+   python3 tests/gen_cases.py
+   python3 tests/gen_cases.py --check
+
+The second command exits with 1 if a committed file differs from what the generator would write. The sign-off command runs every run listed in design.json, from the project's root, and adds `+period_ns` last::
+
+   signoff run signoff/duc.toml --only design,bench
+
+You can also build the testbench by hand with Verilator (`--binary --timing`, top `duc_tb`, the RTL files of design.json and the testbench files) and run it from the project's root with `+test=NAME +period_ns=0.88889`. Each run prints its progress every 4,096 cycles and ends with BENCH PASS or BENCH FAIL. A mismatch is reported with `$error`, giving the cycle, the expected value and the value seen. A run stops after ten errors. The runs in design.json raise the simulator's error limit, so the last line stays the verdict.
+
+Timing of the testbench
+-----------------------
+
+The half period of `clk` is `+period_ns` / 2 rounded to a whole picosecond, which is 444 ps for 0.88889 ns, and edge 0 falls at one half period. Line `c` of the stimulus is applied at the falling edge before edge `c`, so edge `c` samples it, and the DAC bus is checked at the falling edge after edge `c`. `reg_clk` has a period of 6666 ps with its first rising edge at 111 ps, so no `reg_clk` edge falls on a `clk` edge. The vectors are made for these edge times, and a run stops at once if `+period_ns` gives another half period.
+
+The host side of the register port changes its outputs just after a `reg_clk` edge. The generator maps each access to the core cycle at which it is performed, using the interface's verification timing. The bridge takes a request at the next `reg_clk` edge, or at the first edge after it leaves a port reset. `j` is the first `clk` edge after that, and the access is performed at `j + 2`. An access that meets a core reset at or before `j + 2` is performed two cycles after the core leaves reset. Register reads are compared with the model's `STATUS` at `j + 1`, with any bit left out that changes between `j` and `j + 3`, and with the values of the other registers as written.
+
+Accesses start eight `reg_clk` cycles apart, which leaves room for the full handshake. The testbench fails a run in which an access has not been acknowledged when the next one starts.
+
+Vector files
+------------
+
+Every file begins with a comment line that names the generator, and then holds one hexadecimal word a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+     - Content
+   * - NAME.run
+     - one word each
+     - cycles, register operations, `clk` half period, `reg_clk` half period, first `reg_clk` edge, first and last cycle of the measured window
+   * - NAME.stim
+     - one a cycle
+     - `rst_n` (bit 67), `frame_strobe`, `band_a_valid`, `band_b_valid`, then `band_a_i`, `band_a_q`, `band_b_i` and `band_b_q` from bit 63 down
+   * - NAME.dac
+     - one a cycle
+     - compare flag (bit 129), `dac_valid` (bit 128) and `dac_data`
+   * - NAME.reg
+     - one an operation
+     - start in `reg_clk` cycles (bits 155:132), kind, address, write data, expected read data, read mask, port reset length
+
+The kinds are write (0), read (1), write and read abandoned to a port reset (2 and 3) and register port reset (4). A port reset holds `reg_rst_n` low for the given number of `reg_clk` cycles. While the bridge may still finish an access under reset, the testbench ignores `reg_ack`, and it then requires `reg_ack` low until the bridge has left reset.
+
+Runs
+----
+
+Every run starts by resetting both domains, writes one or two coefficient sets through the window and applies them with an update. Traffic on both bands comes from pairs of random complex tones, one valid a slot, unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - What it covers
+     - Review finding
+   * - `test=workload`
+     - Sustained traffic on both bands with cross terms and both NCOs, and a frame strobe every 512 cycles. It prints `dac_samples_per_cycle` and `band_samples_per_cycle`, counted over the live part of the run, and gives the activity for power.
+     - throughput
+   * - `test=retune`
+     - A retune with an aligned strobe between every pair of its writes (NCO A, NCO B, resync, set index). Then an armed retune, after which the host writes NCO A again and a strobe arrives before the rest, so the words of the first retune apply. Last, an NCO A write lands between a swap and the NCO apply, `NCO_LATENCY` cycles later, and must not reach the NCO. `STATUS` is read for `UPDATE_PENDING` and `ACTIVE_SET` on each side of the updates.
+     - 2, 12, 13
+   * - `test=core_reset`
+     - A core reset alone in mid-traffic with a set active, with valids and a strobe during the reset. A register write and a valid on both bands fall in the first cycle after the reset ends. The bands are then enabled with zero taps, and the set is loaded again from the kept SRAM.
+     - 1, 6
+   * - `test=port_reset`
+     - Register port resets in mid-access, one to four cycles after the request, each followed by an access in the first cycle after the reset, while a set is live on the DAC bus. A request raised during a port reset. A core reset at each step of a write and of a read (request during the reset, reset one, two and three cycles after `j`, acknowledge in flight, acknowledge seen, acknowledge falling), each read back. A core reset between the two halves of a window write.
+     - 6, 14, 15
+   * - `test=band_enable`
+     - Band B disabled for 1,000 cycles and enabled again while band A runs, then band A disabled while band B runs. The sticky flags are cleared once and read back clear in single-band operation, and before any band is enabled.
+     - 3, 7
+   * - `test=slot_phases`
+     - Valids in a random slot phase in every slot on both bands, across six set swaps. Then a second valid in some slots of band B, which sets `OVERRUN_B`.
+     - 4
+   * - `test=full_scale`
+     - Odd samples through a set whose taps make exact halves at the FIR requantization, samples with Q = -32768 on both bands through cross terms, then full-scale samples through a set of extreme taps. The three saturation flags set, and stay clear after you clear them on quiet traffic.
+     - 5, 8
+   * - `test=realign`
+     - A strobe in phase 1, between band A's and band B's valid, which mutes the bus and sets only `REALIGN`. An aligned strobe that sets nothing, a second realign from phase 2, a missed slot on band A (`UNDERRUN_A`) and two valids in one slot of band B (`OVERRUN_B`).
+     - 7, 12
+   * - `test=load_race`
+     - A window write to a set while that set loads, followed by a second set index write, a strobe during the load and a strobe after it. A window read while a set loads.
+     - order rules
+   * - `test=registers`
+     - `ID` and the reset values, unmapped reads and writes, a write to `ID`, byte offsets in the address, window words at both ends of each SRAM with bits 63:48 written as zero, band enables written twice between strobes, and a write of one to `UNDERRUN_A` in the cycle in which an underrun sets it.
+     - order rules
+
+Limits
+------
+
+The register port allows one access at a time, and accesses that follow each other are performed about 35 core cycles apart at best, and 60 in these runs. A load takes `LOAD_CYCLES` (5) cycles, so no access that follows a set index write can meet its load. The first three order rules of the interface (loader and window access on one SRAM, window write during a load, set index during a load) are therefore not reached at the pins, and `test=load_race` performs its window accesses just after the load. A strobe during a load is reached, because the strobe is a pin. For the same reason no run places a strobe while an earlier update's NCO words still wait, since the next update cannot be armed within `NCO_LATENCY` (21) cycles.
+
+A run judges nothing before the first core reset has acted, and it writes every SRAM word that it loads, so its outcome does not depend on the power-up state of the flops or the memories.
