@@ -3,7 +3,7 @@
 package duc_pkg;
 
   // Sizing
-  localparam int COMPOSITE_TAPS = 23;
+  localparam int COMPOSITE_TAPS = 19;
   localparam int COMPOSITE_UNIQUE = (COMPOSITE_TAPS + 1) / 4;
   localparam int HALFBAND_1_UNIQUE = 6;
   localparam int HALFBAND_2_UNIQUE = 3;
