@@ -1,0 +1,65 @@
+#!/bin/bash
+# Four-state reset check in the simulator
+#
+# Usage: tools/reset_check.sh [--self-test]
+# --self-test plants a missing reset on dac_valid in a copy of the RTL and
+# expects the check to fail on it.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$root/build/reset_check
+mkdir -p "$out"
+cd "$root"
+
+files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+models="tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v"
+
+# Run one check on a list of sources and return the simulator's verdict
+run_check() {
+  local list=$1
+  local log=$2
+  : > "$list"
+  for f in $3; do echo "$f" >> "$list"; done
+  for f in $models tb/reset_check_tb.sv; do echo "$root/$f" >> "$list"; done
+  echo "reset check: simulating $(wc -l < "$list") files, log in $log"
+  if poppy sim -f "$list" --top reset_check_tb --seed 1 > "$log" 2>&1 && grep -q "RESET CHECK PASS" "$log"; then
+    return 0
+  fi
+  return 1
+}
+
+if [ "${1:-}" = "--self-test" ]; then
+  # Drop the reset of dac_valid in a copy
+  fault=$out/fault
+  rm -rf "$fault"
+  mkdir -p "$fault/rtl"
+  cp rtl/*.sv "$fault/rtl/"
+  python3 - "$fault/rtl/dac_output.sv" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+planted = text.replace("if (rst)\n      dac_valid <= 1'b0;\n    else\n      dac_valid <= ~mute;", "dac_valid <= dac_valid;")
+assert planted != text, "fault not planted"
+open(path, "w").write(planted)
+PY
+  list=""
+  for f in $files; do list="$list $fault/$f"; done
+  if run_check "$out/fault.f" "$out/fault.log" "$list"; then
+    echo "reset check self-test: FAIL (planted missing reset passed)"
+    exit 1
+  fi
+  grep -m3 "reset check:" "$out/fault.log" || true
+  echo "reset check self-test: PASS (planted missing reset was caught)"
+  exit 0
+fi
+
+list=""
+for f in $files; do list="$list $root/$f"; done
+if run_check "$out/check.f" "$out/check.log" "$list"; then
+  grep "reset check:" "$out/check.log" | tail -2
+  echo "reset check: PASS"
+else
+  tail -20 "$out/check.log"
+  echo "reset check: FAIL"
+  exit 1
+fi

@@ -1,0 +1,16 @@
+# Tool commands for synthesis, layout and equivalence
+
+THREADS := 8
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+
+# Synthesis: gatesyn SCRIPT OUT_DIR SDC TOP SOURCES..
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout: laypnr takes OpenROAD's Tcl
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+
+# Equivalence of the placed netlist with the RTL
+EQUIVALENCE = tools/equiv.sh
