@@ -1,0 +1,36 @@
+# Mallorca-DUC layout settings
+
+# Floorplan
+export CORE_UTILIZATION ?= 54
+export CORE_ASPECT ?= 1.5
+export CORE_WIDTH ?=
+export CORE_HEIGHT ?=
+export CORE_MARGIN ?= 2.16
+export MACRO_WEST_GAP ?= 16
+export MACRO_HALO ?= 1.0
+export KEEPOUT_SIZE ?= 20
+export TAP_DISTANCE ?= 25
+
+# Power grid
+export RAIL_PITCH ?= 0.54
+export M5_STRAP_WIDTH ?= 0.12
+export M5_STRAP_PITCH ?= 5.4
+export TOP_STRAP_WIDTH ?= 1.6
+export TOP_STRAP_PITCH ?= 10.8
+
+# Routing
+export MIN_ROUTING_LAYER ?= M2
+export MAX_ROUTING_LAYER ?= M7
+export MIN_CLOCK_LAYER ?= M4
+
+# Scan
+export SCAN_CORE_CHAINS ?= 16
+export SCAN_ENABLE_FANOUT ?= 64
+
+# Placement
+export PLACE_DENSITY ?= 0.62
+export PLACE_SEED ?= 1
+
+# Floorplan check, placed utilization of cells, taps and macros
+export UTILIZATION_MIN ?= 52
+export UTILIZATION_MAX ?= 60

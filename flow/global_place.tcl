@@ -1,0 +1,20 @@
+# Mallorca-DUC global placement
+
+source $::env(FLOW_DIR)/kit.tcl
+set out_dir $::env(BUILD_DIR)
+read_db $out_dir/scan.odb
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# Spread the cells once to place the pins by their loads
+global_placement -skip_io -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+place_pins -hor_layers M4 -ver_layers M5
+
+# Place again against timing with the pins fixed
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $out_dir/global.odb
+puts "global_place: wrote $out_dir/global.odb"

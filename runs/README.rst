@@ -1,0 +1,43 @@
+Runs
+====
+
+``runs.csv`` has one row for each run of the flow that decided something, failed ones included.
+A run that decided something also has a short record here, named by its number.
+
+.. list-table:: Columns of runs.csv
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - run
+     - number of the run and of its record
+   * - date, commit
+     - when the run was made, and the commit of the RTL and scripts it used
+   * - stage
+     - last stage that the run reached
+   * - wns_ps, tns_ps, hold_ps
+     - worst and total negative setup slack and worst hold slack at SS, in ps; placed stages use
+       estimated wires and ideal clocks
+   * - overflow
+     - global routing overflow, once routing is reached
+   * - drc
+     - router DRC markers, once routing is reached
+   * - area_um2
+     - cells, taps and macros; for a synthesis run, the Liberty area of its netlist
+   * - cells
+     - standard cells without taps and fill
+
+An empty field was not measured at that stage.
+
+.. list-table:: Records
+   :header-rows: 1
+
+   * - Run
+     - Record
+   * - 001
+     - ``001-first-synthesis.rst``: cell count of the first RTL, and the choice of COMPOSITE_TAPS
+   * - 002
+     - ``002-first-placement.rst``: first placement with scan, its timing and checks
+   * - 003, 004
+     - ``003-synthesis-aim.rst``: setup missed after the change to 19 taps, and the synthesis aim
+       lowered to 85% of the period
