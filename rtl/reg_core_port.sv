@@ -26,12 +26,11 @@ module reg_core_port (
     .data_out(request_synchronized)
   );
 
-  // Capture the held request fields, settled one cycle before the request is seen
-  always_ff @(posedge clk) begin
-    access_write <= request_write;
-    access_address <= request_address;
-    access_write_data <= request_write_data;
-  end
+  // Pass the held request fields on without a register. They are stable from before the request level rises
+  // until the acknowledge returns, and every register that takes them is enabled by the synchronized request.
+  assign access_write = request_write;
+  assign access_address = request_address;
+  assign access_write_data = request_write_data;
 
   // Perform once, never in reset
   assign access_request = request_synchronized & ~acknowledge & ~access_busy & ~rst;
