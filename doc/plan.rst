@@ -152,7 +152,7 @@ The rotator works at 18 bits, with inputs sign-extended from 16 bits:
 #. Run 16 micro-rotations, i = 0 to 15. With `d = +1` if `z >= 0`, else `d = -1`: `x' = x - d * R(y, i)`, `y' = y + d * R(x, i)`, `z' = z - d * a[i]`. `R(v, i)` is `v / 2^i` rounded half to even, with no clamp. `a[i] = round(2^24 * atan(2^-i) / (2 pi))`, so `a[0]` is 2097152.
 #. Remove the gain of about 1.6468 by multiplying both parts by 19898 and requantizing with `s = 15`.
 
-The 16 micro-rotations take two to a pipeline stage. The rotator's defined requantizations are exactly those above, and the reference model copies them.
+The 16 micro-rotations take two to a pipeline stage. The rotator's defined requantizations are exactly those above, and the reference model copies them. Because the 18-bit word carries no fraction bits, the output differs from an exact rotation by up to about 4 LSB (65% of full-scale samples by 1 LSB), which the model reproduces bit for bit.
 
 Band sum and DAC bus
 --------------------
@@ -219,7 +219,7 @@ The control register's band enable bits take effect at the next update point `U`
 Status flags
 ------------
 
-The underrun flag of a band is set when a slot of an enabled band passes with no valid, and the overrun flag when a second valid arrives in one slot of an enabled band. Neither is recorded in the slot that a realign cuts short, nor while the core is in reset. The realign flag is set by a strobe that moves the phase. The saturation flags record clamps in cycles in which the DAC bus is not muted: FIR outputs, band stages (halfband 1, halfband 2, rotators and band sum) and composite stages (halfbands 3 and 4). All flags are sticky and cleared by writing one.
+The underrun flag of a band is set when a slot of an enabled band passes with no valid, and the overrun flag when a second valid arrives in one slot of an enabled band. Neither is recorded in the slot that a realign cuts short, nor while the core is in reset. The realign flag is set by a strobe that moves the phase. The saturation flags record clamps in cycles in which the DAC bus is not muted: FIR outputs, band stages (halfband 1, halfband 2, rotators and band sum) and composite stages (halfbands 3 and 4). A clamp in a band's own stages (its FIR output, its halfband 1 lanes, its halfband 2 and its rotator) counts only while the band is enabled and its sum mask is on, because a stopped band path holds stale samples. All flags are sticky and cleared by writing one, and an event in the cycle of the write wins.
 
 Coefficient memories
 --------------------
@@ -271,3 +271,22 @@ Test
 ----
 
 The design has full scan. The flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, into 16 chains in the `clk` domain and one in the `reg_clk` domain, so no chain crosses a clock. In `test_mode` the reset synchronizers are bypassed from the pins, and the clock gates pass the clock while `scan_en` is high. The SRAMs are not scanned. Their inputs come from scan flops and their outputs are captured by scan flops. The modes are `func` and `shift` (both clocks at 100 MHz, `scan_en` and `test_mode` high). The scan ports stand in the RTL with `scan_out` tied low, and the flow rewires them.
+
+Floorplan and clocking
+----------------------
+
+The outline is 3:2 (width to height) at 54% utilization of cells and macros over the core, counted with every flop at its scan flop's area, and is frozen at RTL freeze. Data flows from west to east. The SRAM pairs stand against the north and south edges of the FIR's third, the composite halfbands fill the east third, and a 20 x 20 um keep-out at the south-east corner holds the temperature and process monitor (no cells, no routing on M1 to M5). Signals route on M1 to M7, and M8 and M9 carry power. The derivation of the outline, the pin plan, the power grid and the clock tree are in the floorplan document (Mallorca-DUC floorplan).
+
+One clock tree serves every register, the clock gates and the four SRAMs from a root at the core's centre. The SRAM clock pins join the register tree. The first budgets are 250 ps of insertion delay and 25 ps of skew, and the input and DAC registers are clocked within 30 ps of the mean arrival.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) the 888.9 ps period less 27 ps of uncertainty, 5% derates, clock-to-output, setup and skew leaves about 700 ps of logic and wire in a stage, and synthesis aims at 85% of the period. Port budgets count from the mean clock arrival at the registers. An input path has about 460 ps from the pin to the first register, and an output path 417 ps, of which the DAC register's clock-to-output takes about 130 ps. The SRAMs have only a typical view, so they are derated by 10%, and their read data is registered beside their pins. No multicycle path is used.
+
+The block is flat, so there is no hierarchy to time flat, and its sign-off timing is the whole timing of the block.
+
+Leakage recovery
+----------------
+
+The design is synthesized with RVT first and LVT and SLVT allowed. After the routed design closes, an ECO on that database swaps cells to a higher threshold voltage where setup slack at SS and hold slack at FF and SS allow, with no change of placement or routing. The recovered design must have at most 35% SLVT and at least 30% RVT cells. Leakage and the Vt mix are reported at TT and SS before and after the ECO, which has its own sign-off configuration (`duc_recovered`) with the same limits.
