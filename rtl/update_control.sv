@@ -79,45 +79,37 @@ module update_control
   end
 
   // NCO apply, NCO_LATENCY cycles after the swap
-  if (NCO_LATENCY == 0) begin : g_apply_now
-    assign apply_pending = 1'b0;
-    assign nco_apply = swap;
-    assign nco_word_a = armed_word_a;
-    assign nco_word_b = armed_word_b;
-    assign nco_resync = armed_resync;
-  end else begin : g_apply_later
-    localparam int COUNT_WIDTH = $clog2(NCO_LATENCY + 1);
+  localparam int COUNT_WIDTH = $clog2(NCO_LATENCY + 1);
 
-    logic [COUNT_WIDTH-1:0] apply_count;
+  logic [COUNT_WIDTH-1:0] apply_count;
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        apply_pending <= 1'b0;
-        apply_count <= '0;
-      end else if (swap) begin
-        apply_pending <= 1'b1;
-        apply_count <= COUNT_WIDTH'(NCO_LATENCY - 1);
-      end else if (apply_count == '0) begin
-        apply_pending <= 1'b0;
-      end else begin
-        apply_count <= apply_count - 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_pending <= 1'b0;
+      apply_count <= '0;
+    end else if (swap) begin
+      apply_pending <= 1'b1;
+      apply_count <= COUNT_WIDTH'(NCO_LATENCY - 1);
+    end else if (apply_count == '0) begin
+      apply_pending <= 1'b0;
+    end else begin
+      apply_count <= apply_count - 1'b1;
     end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        nco_word_a <= '0;
-        nco_word_b <= '0;
-        nco_resync <= 1'b0;
-      end else if (swap) begin
-        nco_word_a <= armed_word_a;
-        nco_word_b <= armed_word_b;
-        nco_resync <= armed_resync;
-      end
-    end
-
-    assign nco_apply = apply_pending & (apply_count == '0);
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nco_word_a <= '0;
+      nco_word_b <= '0;
+      nco_resync <= 1'b0;
+    end else if (swap) begin
+      nco_word_a <= armed_word_a;
+      nco_word_b <= armed_word_b;
+      nco_resync <= armed_resync;
+    end
+  end
+
+  assign nco_apply = apply_pending & (apply_count == '0);
 
   // Band sum masks
   always_ff @(posedge clk) begin
