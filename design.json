@@ -78,7 +78,8 @@
       "+test=full_scale +verilator+error+limit+100",
       "+test=realign +verilator+error+limit+100",
       "+test=load_race +verilator+error+limit+100",
-      "+test=registers +verilator+error+limit+100"
+      "+test=registers +verilator+error+limit+100",
+      "+test=test_mode +verilator+error+limit+100"
     ]
   },
   "spec": "doc/plan.rst",

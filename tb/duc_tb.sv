@@ -12,6 +12,7 @@ module duc_tb;
   // Register port reset, in reg_clk edges after reg_rst_n falls and rises
   localparam int PORT_RESET_TAKES = 3;
   localparam int PORT_RESET_LEAVES = 5;
+  localparam int TEST_MODE_RESET_LEAVES = 3;
 
   // Register operation kinds
   localparam logic [3:0] OP_WRITE = 4'd0;
@@ -19,6 +20,8 @@ module duc_tb;
   localparam logic [3:0] OP_WRITE_ABANDONED = 4'd2;
   localparam logic [3:0] OP_READ_ABANDONED = 4'd3;
   localparam logic [3:0] OP_PORT_RESET = 4'd4;
+  localparam logic [3:0] OP_PORT_RESET_HELD = 4'd5;
+  localparam logic [3:0] OP_RELEASE = 4'd6;
 
   // Header words
   localparam int HEADER_CYCLES = 0;
@@ -28,6 +31,7 @@ module duc_tb;
   localparam int HEADER_REG_FIRST_PS = 4;
   localparam int HEADER_MEASURE_START = 5;
   localparam int HEADER_MEASURE_END = 6;
+  localparam int HEADER_TEST_MODE = 7;
 
   // Vectors
   logic [31:0] header [8];
@@ -113,6 +117,7 @@ module duc_tb;
   int last_ack_cycle = -1;
   int port_reset_start = 0;
   int port_reset_end = 0;
+  int port_reset_leaves = PORT_RESET_LEAVES;
 
   task automatic fail(input string message);
     errors++;
@@ -213,7 +218,7 @@ module duc_tb;
   end
 
   function automatic bit in_port_reset(input int index);
-    return index >= port_reset_start && index <= port_reset_end + PORT_RESET_LEAVES;
+    return index >= port_reset_start && index <= port_reset_end + port_reset_leaves;
   endfunction
 
   // Check what the port returned in the last cycle
@@ -263,20 +268,26 @@ module duc_tb;
       return;
     operation = operations[next_operation];
     kind = operation[131:128];
-    if (active_operation >= 0 && !active_abandoned)
+    if (active_operation >= 0 && !active_abandoned && kind != OP_RELEASE)
       fail($sformatf("reg cycle %0d: access %0d not acknowledged before operation %0d starts",
                      index, active_operation, next_operation));
-    if (last_ack_cycle == index && kind != OP_PORT_RESET)
+    if (last_ack_cycle == index && kind != OP_PORT_RESET && kind != OP_PORT_RESET_HELD && kind != OP_RELEASE)
       fail($sformatf("reg cycle %0d: operation %0d leaves no idle cycle after the last acknowledge",
                      index, next_operation));
 
-    if (kind == OP_PORT_RESET) begin
-      $display("reg cycle %0d: register port reset for %0d cycles", index, int'(operation[15:0]));
+    // A held request stays raised through the reset and must not be answered after it
+    if (kind == OP_PORT_RESET || kind == OP_PORT_RESET_HELD) begin
+      $display("reg cycle %0d: register port reset for %0d cycles%s", index, int'(operation[15:0]),
+               kind == OP_PORT_RESET_HELD ? ", request held" : "");
       reg_rst_n <= 1'b0;
-      reg_req <= 1'b0;
+      if (kind == OP_PORT_RESET)
+        reg_req <= 1'b0;
       active_operation = -1;
       port_reset_start = index;
       port_reset_end = index + int'(operation[15:0]);
+    end else if (kind == OP_RELEASE) begin
+      $display("reg cycle %0d: held request dropped", index);
+      reg_req <= 1'b0;
     end else begin
       reg_req <= 1'b1;
       reg_we <= kind == OP_WRITE || kind == OP_WRITE_ABANDONED;
@@ -325,6 +336,9 @@ module duc_tb;
     reg_first_ps = int'(header[HEADER_REG_FIRST_PS]);
     measure_start = int'(header[HEADER_MEASURE_START]);
     measure_end = int'(header[HEADER_MEASURE_END]);
+    test_mode = header[HEADER_TEST_MODE][0];
+    if (test_mode)
+      port_reset_leaves = TEST_MODE_RESET_LEAVES;
     if (cycle_count == 0 || cycle_count > MAX_CYCLES || operation_count > MAX_OPERATIONS) begin
       $display("run %s: no usable vectors in tests/cases", test_name);
       $display("BENCH FAIL");
@@ -340,8 +354,8 @@ module duc_tb;
     $readmemh({"tests/cases/", test_name, ".dac"}, expected, 0, cycle_count - 1);
     if (operation_count > 0)
       $readmemh({"tests/cases/", test_name, ".reg"}, operations, 0, operation_count - 1);
-    $display("run %s: %0d cycles of %0d ps, %0d register operations", test_name, cycle_count,
-             2 * clock_half_ps, operation_count);
+    $display("run %s: %0d cycles of %0d ps, %0d register operations%s", test_name, cycle_count,
+             2 * clock_half_ps, operation_count, test_mode ? ", test mode" : "");
 
     apply_stimulus(0);
     running = 1'b1;

@@ -24,15 +24,19 @@ REG_FIRST_PS = 111
 # Register cycles from one access to the next
 ACCESS_SPACING = 8
 
-# Register port reset, in register clock edges after reg_rst_n falls and rises
+# Resets, in clock edges after the pin falls and rises (test mode bypasses the synchronizers)
 PORT_RESET_TAKES = 3
 PORT_RESET_LEAVES = 5
+TEST_MODE_RESET_LEAVES = 3
+CORE_RESET_LEAVES = 5
 
 OP_WRITE = 0
 OP_READ = 1
 OP_WRITE_ABANDONED = 2
 OP_READ_ABANDONED = 3
 OP_PORT_RESET = 4
+OP_PORT_RESET_HELD = 5
+OP_RELEASE = 6
 
 # Defined register bits
 FIELD_MASK = {
@@ -125,6 +129,7 @@ class Case:
         self.port_resets = []
         self.reg_cursor = 0
         self.measure = (0, 0)
+        self.test_mode = False
         self.allow_saturation = False
         self.sram = {}
         self.staged = 0
@@ -133,16 +138,34 @@ class Case:
 
     # Core pins
 
+    def reset_leaves(self, domain_leaves):
+        return TEST_MODE_RESET_LEAVES if self.test_mode else domain_leaves
+
     def core_reset(self, start, end):
-        """Hold rst_n low on lines start to end - 1; the core runs again from edge end + 4."""
+        """Hold rst_n low on lines start to end - 1; return the first core edge out of reset."""
         for cycle in range(start, end):
             self.rst[cycle] = 0
-        return end + 4
+        return end - 1 + self.reset_leaves(CORE_RESET_LEAVES)
 
     def reset_edge(self, cycle):
         if cycle < 2:
             return True
+        if self.test_mode:
+            return not self.rst[cycle - 2]
         return not all(self.rst[line] for line in range(max(cycle - 4, 0), cycle - 1))
+
+    def model_reset_pins(self):
+        """rst_n as the model sees it, which knows only the synchronized release."""
+        if not self.test_mode:
+            return list(self.rst)
+        # Release two lines early, because the bypass skips the two synchronizer flops
+        last = self.cycles - 1
+        pins = [1 if any(self.rst[min(line, last)] for line in range(cycle, cycle + 3)) else 0
+                for cycle in range(self.cycles)]
+        for cycle in range(self.cycles):
+            if not self.rst[cycle] and (cycle == 0 or self.rst[cycle - 1]) and pins[cycle]:
+                raise ValueError(f"{self.name}: a core reset at line {cycle} is too short for test mode")
+        return pins
 
     def phases(self):
         """Slot phase of every cycle, None in reset."""
@@ -203,9 +226,10 @@ class Case:
     def take_edge(self, start):
         """Register edge at which the bridge takes a request raised at edge start."""
         edge = start + 1
+        leaves = self.reset_leaves(PORT_RESET_LEAVES)
         for reset_start, duration in self.port_resets:
-            if reset_start + PORT_RESET_TAKES <= edge < reset_start + duration + PORT_RESET_LEAVES:
-                edge = reset_start + duration + PORT_RESET_LEAVES
+            if reset_start + PORT_RESET_TAKES <= edge < reset_start + duration + leaves:
+                edge = reset_start + duration + leaves
         return edge
 
     def request_edge(self, start):
@@ -237,13 +261,19 @@ class Case:
         operation.wanted = (high, low)
         return operation.cycle
 
-    def port_reset(self, start, duration):
+    def port_reset(self, start, duration, held=False):
         """Reset the register port; return the register edge of the first access after it."""
-        self.operations.append(Operation(start, OP_PORT_RESET, duration=duration))
+        kind = OP_PORT_RESET_HELD if held else OP_PORT_RESET
+        self.operations.append(Operation(start, kind, duration=duration))
         self.port_resets.append((start, duration))
-        first = start + duration + PORT_RESET_LEAVES - 1
+        first = start + duration + self.reset_leaves(PORT_RESET_LEAVES) - 1
         self.reg_cursor = first
         return first
+
+    def release(self, start):
+        """Drop a request that the host held through a port reset."""
+        self.operations.append(Operation(start, OP_RELEASE))
+        self.reg_cursor = start + 1
 
     def reg_cursor_after(self, cycle):
         """Move the register cursor to the first edge after core cycle cycle."""
@@ -268,7 +298,11 @@ class Case:
     def power_up(self):
         """Reset both domains; return the first core edge out of reset."""
         self.port_reset(0, 3)
-        return self.core_reset(0, 8)
+
+        # Keep the core in reset until the port reset has cleared the bridge's request, which
+        # powers up random, and the synchronizer has passed the cleared level to the core.
+        cleared = first_clock_edge_after(reg_edge_ps(PORT_RESET_TAKES)) + 2
+        return self.core_reset(0, max(8, cleared + 2 - self.reset_leaves(CORE_RESET_LEAVES)))
 
     # Expectations
 
@@ -315,13 +349,24 @@ class Case:
             return (word >> 32 if offset & 4 else word) & 0xFFFFFFFF, 0xFFFFFFFF
         return 0, 0xFFFFFFFF
 
+    def fill_idle_samples(self):
+        """Drive random data on the band inputs in cycles without a valid, which must be ignored."""
+        rng = random.Random(self.name)
+        for band in range(2):
+            for cycle in range(self.cycles):
+                if not self.valid[band][cycle]:
+                    self.sample[band][cycle] = (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+
     def finish(self):
+        self.fill_idle_samples()
+
         # run the model
         order = sorted((operation for operation in self.operations if operation.kind == OP_WRITE),
                        key=lambda operation: operation.cycle)
         for operation in order:
             self.model.register_write(operation.cycle, operation.address, operation.data)
-        pins = [(self.rst[c], self.valid[0][c], self.sample[0][c][0] & 0xFFFF, self.sample[0][c][1] & 0xFFFF,
+        rst = self.model_reset_pins()
+        pins = [(rst[c], self.valid[0][c], self.sample[0][c][0] & 0xFFFF, self.sample[0][c][1] & 0xFFFF,
                  self.valid[1][c], self.sample[1][c][0] & 0xFFFF, self.sample[1][c][1] & 0xFFFF, self.strobe[c])
                 for c in range(self.cycles)]
         self.outputs = self.model.run(pins)
@@ -359,12 +404,16 @@ class Case:
             value |= (self.sample[0][c][0] & 0xFFFF) << 48 | (self.sample[0][c][1] & 0xFFFF) << 32
             value |= (self.sample[1][c][0] & 0xFFFF) << 16 | (self.sample[1][c][1] & 0xFFFF)
             stimulus.append(f"{value:017x}")
+        # Skip the first reset edge, because a flop that powers up with its reset pin low sees
+        # no falling edge, so the reset synchronizer may act one edge late in simulation.
         expected = []
-        for valid, data in self.outputs:
-            value = 0 if valid is None else 1 << 129 | valid << 128 | data
+        first_reset = next(cycle for cycle, (valid, _) in enumerate(self.outputs) if valid is not None)
+        for cycle, (valid, data) in enumerate(self.outputs):
+            value = 0 if valid is None or cycle == first_reset else 1 << 129 | valid << 128 | data
             expected.append(f"{value:033x}")
         operations = [operation.line() for operation in self.operations]
-        header = [self.cycles, len(self.operations), CLOCK_HALF_PS, REG_HALF_PS, REG_FIRST_PS, *self.measure]
+        header = [self.cycles, len(self.operations), CLOCK_HALF_PS, REG_HALF_PS, REG_FIRST_PS, *self.measure,
+                  int(self.test_mode)]
         texts = {
             ".run": [f"{word:08x}" for word in header],
             ".stim": stimulus,
@@ -549,6 +598,14 @@ def port_reset():
     case.read(model.NCO_A_ADDRESS, start=start + 2, note="raised in port reset")
     case.reg_cursor = first + ACCESS_SPACING
     case.read(model.NCO_B_ADDRESS)
+
+    # hold a request through a port reset, which is never answered, then drop it and ask again
+    start = case.reg_cursor
+    case.operation(OP_READ_ABANDONED, model.NCO_B_ADDRESS, start=start, note="held through a port reset")
+    first = case.port_reset(start + 1, 2, held=True)
+    case.release(first + 12)
+    case.read(model.NCO_B_ADDRESS, note="after the held request was dropped")
+    case.read(model.NCO_A_ADDRESS)
 
     # reset the core at each step of a write and of a read
     offsets = [-6, -1, 1, 2, 3, 8, 20, 36]
@@ -834,6 +891,44 @@ def load_race():
     return case
 
 
+def test_mode():
+    case = Case("test_mode", 6000, 11, "Reset synchronizers bypassed in test mode: each reset alone, with an access in its first cycle after")
+    case.test_mode = True
+    ready = case.power_up()
+    taps = random_set(case.rng)
+    case.reg_cursor_after(ready)
+    case.write(model.CONTROL_ADDRESS, 3)
+    case.write_set(88, taps)
+    loaded = case.after_load(case.retune(88, nco_word(0.0713), nco_word(-0.0291)))
+    update = case.aligned_strobe(loaded + 20)
+
+    # reset the core alone and enable band A in its first cycle out of reset
+    request = last_reg_edge_before(update + 500) + 1
+    first = case.request_edge(request)
+    reset_start = first - 2 - 9
+    if case.core_reset(reset_start, first - 2) != first:
+        raise ValueError("test_mode: the access misses the first cycle after the core reset")
+    case.reg_cursor = request
+    performed = case.write(model.CONTROL_ADDRESS, 1, note="first cycle after the core reset")
+    case.aligned_strobe(performed)
+    case.read(model.STATUS_ADDRESS, note="reset values", low=FIELD_MASK[model.STATUS_ADDRESS])
+    loaded = case.after_load(case.retune(88, nco_word(0.0713), nco_word(-0.0291)))
+    update = case.aligned_strobe(loaded + 20)
+
+    # reset the port alone and enable band B with the first access after it, just before a strobe
+    case.reg_cursor_after(update + 300)
+    first = case.port_reset(case.reg_cursor, 2)
+    performed = case.write(model.CONTROL_ADDRESS, 3, start=first, note="first cycle after the port reset")
+    enabled = case.aligned_strobe(performed)
+    if enabled - performed > 5:
+        raise ValueError("test_mode: the band B enable leaves too much room before its strobe")
+    case.reg_cursor_after(enabled + model.BAND_FILL_CYCLES)
+    case.read(model.STATUS_ADDRESS, note="set 88 active", high=active_set(88)[0], low=active_set(88)[1])
+
+    setup_traffic(case, ready, case.cycles, phases=(2, 0))
+    return case
+
+
 def registers():
     case = Case("registers", 4800, 10, "Register port basics: ID, reset values, unmapped addresses, W1C, enables written twice")
     ready = case.power_up()
@@ -892,7 +987,8 @@ def registers():
     return case
 
 
-RUNS = [workload, retune, core_reset, port_reset, band_enable, slot_phases, full_scale, realign, load_race, registers]
+RUNS = [workload, retune, core_reset, port_reset, band_enable, slot_phases, full_scale, realign, load_race, registers,
+        test_mode]
 
 
 def check_order(case):
