@@ -219,7 +219,7 @@ The control register's band enable bits take effect at the next update point `U`
 Status flags
 ------------
 
-The underrun flag of a band is set when a slot of an enabled band passes with no valid, and the overrun flag when a second valid arrives in one slot of an enabled band. Neither is recorded in the slot that a realign cuts short, nor while the core is in reset. The realign flag is set by a strobe that moves the phase. The saturation flags record clamps in cycles in which the DAC bus is not muted: FIR outputs, band stages (halfband 1, halfband 2, rotators and band sum) and composite stages (halfbands 3 and 4). A clamp in a band's own stages (its FIR output, its halfband 1 lanes, its halfband 2 and its rotator) counts only while the band is enabled and its sum mask is on, because a stopped band path holds stale samples. All flags are sticky and cleared by writing one, and an event in the cycle of the write wins.
+The underrun flag of a band is set when a slot of an enabled band passes with no valid, and the overrun flag when a second valid arrives in one slot of an enabled band. Neither is recorded in the slot that a realign cuts short, nor while the core is in reset. The realign flag is set by a strobe that moves the phase. The saturation flags record clamps in cycles in which the DAC bus is not muted: FIR outputs, band stages (halfband 1, halfband 2, rotators and band sum) and composite stages (halfbands 3 and 4). A clamp in a band's own stages (its FIR output, its halfband 1 lanes, its halfband 2 and its rotator) counts only while the band is enabled and its sum mask is on, because a stopped band path holds stale samples. Each stage records its clamps in its own cycle, so a clamp within about 12 cycles of a mask edge or of the end of a mute may or may not be counted. All flags are sticky and cleared by writing one, and an event in the cycle of the write wins.
 
 Coefficient memories
 --------------------

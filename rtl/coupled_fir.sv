@@ -23,7 +23,8 @@ module coupled_fir (
   output logic signed [15:0] y_b_i,
   output logic signed [15:0] y_b_q,
   output logic               y_valid,
-  output logic               saturated,
+  output logic               saturated_a,
+  output logic               saturated_b,
   output logic               band_a_clk,
   output logic               band_b_clk
 );
@@ -220,10 +221,12 @@ module coupled_fir (
   always_ff @(posedge clk) begin
     if (rst) begin
       y_valid <= 1'b0;
-      saturated <= 1'b0;
+      saturated_a <= 1'b0;
+      saturated_b <= 1'b0;
     end else begin
       y_valid <= last_stages[5];
-      saturated <= last_stages[5] & (clamped_a | clamped_b);
+      saturated_a <= last_stages[5] & clamped_a;
+      saturated_b <= last_stages[5] & clamped_b;
     end
   end
 

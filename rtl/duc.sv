@@ -292,7 +292,8 @@ module duc
   logic signed [15:0] y_b_i;
   logic signed [15:0] y_b_q;
   logic               y_valid;
-  logic               fir_saturated;
+  logic               fir_a_saturated;
+  logic               fir_b_saturated;
   logic               band_a_clk;
   logic               band_b_clk;
 
@@ -319,7 +320,8 @@ module duc
     .y_b_i          (y_b_i),
     .y_b_q          (y_b_q),
     .y_valid        (y_valid),
-    .saturated      (fir_saturated),
+    .saturated_a    (fir_a_saturated),
+    .saturated_b    (fir_b_saturated),
     .band_a_clk     (band_a_clk),
     .band_b_clk     (band_b_clk)
   );
@@ -469,7 +471,7 @@ module duc
   );
 
   // Count clamps of a band path only while its mask is on, because a stopped path holds stale samples
-  assign saturation_fir = fir_saturated;
+  assign saturation_fir = (mask_a & fir_a_saturated) | (mask_b & fir_b_saturated);
   assign saturation_band = (mask_a & (halfband_1_a_saturated | halfband_2_a_saturated | rotator_a_saturated))
                          | (mask_b & (halfband_1_b_saturated | halfband_2_b_saturated | rotator_b_saturated))
                          | sum_saturated;
