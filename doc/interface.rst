@@ -73,7 +73,9 @@ Band samples are 16-bit two's complement I and Q, sampled at the rising edge of 
 Register port
 -------------
 
-The register port is a request and acknowledge port on `reg_clk`. The host raises `reg_req` with `reg_addr`, `reg_we` and `reg_wdata` and holds all four until `reg_ack` is high. `reg_ack` is high for exactly one cycle and carries `reg_rdata` in that cycle. The host then lowers `reg_req` for at least one cycle before the next request. After a register port reset the host must also lower `reg_req` before it raises a new request, because the bridge takes a request only after it has seen `reg_req` low. `reg_rdata` is zero outside the acknowledge cycle. Addresses are byte addresses of 32-bit registers, and bits 1:0 of `reg_addr` are ignored. Unmapped reads return zero, unmapped writes are ignored, and both are acknowledged.
+The register port is a request and acknowledge port on `reg_clk`. The host raises `reg_req` with `reg_addr`, `reg_we` and `reg_wdata` and holds all four until `reg_ack` is high. `reg_ack` is high for exactly one cycle and carries `reg_rdata` in that cycle. The host then lowers `reg_req` for at least one cycle before the next request. After a register port reset the host must also lower `reg_req` before it raises a new request, because the bridge takes a request only after it has seen `reg_req` low. `reg_rdata` is zero outside the acknowledge cycle, and on the acknowledge of a write it carries no defined value. Addresses are byte addresses of 32-bit registers, and bits 1:0 of `reg_addr` are ignored. Unmapped reads return zero, unmapped writes are ignored, and both are acknowledged.
+
+At power-up, keep `rst_n` asserted until `reg_rst_n` has been asserted for at least four `reg_clk` cycles. The core side of the handshake is not reset, so a request level left over from power-up in the bridge would otherwise be performed as an access that no host made.
 
 A request crosses to the core through two synchronizer flops, is performed there, and is acknowledged through two more in the `reg_clk` domain. An access therefore takes about four `reg_clk` cycles and a few core cycles.
 
