@@ -14,3 +14,8 @@ LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE = tools/equiv.sh
+
+# Options and steps of the layout tool's own, passed to the flow scripts.
+# The tree builder spends skew on timing unless a limit bounds it.
+export CTS_TOOL_ARGS := -max_skew 20
+export ROUTE_HOOK := $(CURDIR)/tools/hooks/routed_repair.tcl
