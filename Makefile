@@ -8,10 +8,18 @@ TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))[
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 BUILD := build/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LYT := $(PLATFORM)/KLayout/asap7.lyt
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram_256x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 STAMP := python3 scripts/stamp.py
 FLOW_ENV := CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_WEST_GAP MACRO_HALO \
   KEEPOUT_SIZE TAP_DISTANCE RAIL_PITCH M5_STRAP_WIDTH M5_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SCAN_CORE_CHAINS PLACE_DENSITY PLACE_SEED
+LATE_ENV := $(FLOW_ENV) CTS_BUFFER_SIZES CTS_BUFFER_VT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS \
+  SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_HOOK
 
 export FLOW_DIR := $(CURDIR)/flow
 export BUILD_DIR := $(CURDIR)/$(BUILD)
@@ -19,8 +27,8 @@ export DESIGN_TOP := $(TOP)
 export SDC_FILE := $(CURDIR)/constraints/func.sdc
 export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
-.PHONY: all synth floorplan scan place timing check-floorplan check-floorplan-faults equiv early ci ci-flow \
-  cts route final signoff views clean-flow
+.PHONY: all synth floorplan scan place timing check-floorplan check-floorplan-faults check-routed-faults \
+  equiv early ci ci-flow cts global-route route final picture signoff views clean-flow
 
 all: place
 
@@ -71,6 +79,10 @@ check-floorplan: place
 check-floorplan-faults: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk --faults $(BUILD)/faults
 
+# Each planted fault, the routing ones too, must fail the check of the routed design
+check-routed-faults: final
+	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --config flow/config.mk --routed --faults $(BUILD)/faults_routed
+
 # Placed netlist against the RTL
 equiv: place
 	@$(STAMP) $(BUILD)/equiv.stamp --log $(BUILD)/equiv.log \
@@ -88,9 +100,74 @@ ci-flow: place equiv early check-floorplan check-floorplan-faults
 ci:
 	bash tests/run_ci.sh
 
-# Later stages
-cts route final signoff views:
-	@echo "$@: not written yet"; exit 1
+# Clock tree, then setup and hold repair at both corners
+cts: place
+	@$(STAMP) $(BUILD)/cts.stamp --log $(BUILD)/cts.log \
+	  --inputs $(BUILD)/detail_place.stamp flow/kit.tcl flow/cts.tcl constraints/func.sdc --env $(LATE_ENV) \
+	  --values "$(LAYOUT_VERSION)" --outputs $(BUILD)/cts.odb -- $(LAYOUT) flow/cts.tcl
+
+# Global route with repair on its wires
+global-route: cts
+	@$(STAMP) $(BUILD)/global_route.stamp --log $(BUILD)/global_route.log \
+	  --inputs $(BUILD)/cts.stamp flow/kit.tcl flow/global_route.tcl constraints/func.sdc --env $(LATE_ENV) \
+	  --values "$(LAYOUT_VERSION)" --outputs $(BUILD)/grt.odb -- $(LAYOUT) flow/global_route.tcl
+
+# Detailed route
+route: global-route
+	@$(STAMP) $(BUILD)/detail_route.stamp --log $(BUILD)/detail_route.log \
+	  --inputs $(BUILD)/global_route.stamp flow/kit.tcl flow/detail_route.tcl $(ROUTE_HOOK) constraints/func.sdc \
+	  --env $(LATE_ENV) \
+	  --values "$(LAYOUT_VERSION)" --outputs $(BUILD)/route.odb -- $(LAYOUT) flow/detail_route.tcl
+
+# Fill, final database, netlist and parasitics
+final: route
+	@$(STAMP) $(BUILD)/final.stamp --log $(BUILD)/final.log \
+	  --inputs $(BUILD)/detail_route.stamp flow/kit.tcl flow/final.tcl constraints/func.sdc --env $(LATE_ENV) \
+	  --values "$(LAYOUT_VERSION)" --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef \
+	  -- $(LAYOUT) flow/final.tcl
+	@$(STAMP) $(BUILD)/merge_gds.stamp --log $(BUILD)/merge_gds.log \
+	  --inputs $(BUILD)/final.stamp flow/merge_gds.py $(KIT_LYT) --values "$(KLAYOUT_VERSION)" \
+	  --outputs $(BUILD)/final.gds -- klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/final.def \
+	  -rd lyt=$(KIT_LYT) -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd out=$(BUILD)/final.gds
+
+# Layout picture for the documents
+picture: final
+	klayout -zz -r scripts/layout_image.py -rd gds=$(BUILD)/final.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+	  -rd width=800 -rd out=doc/layout.png
+
+# Sign-off of the routed design, then the project's own checks on it
+signoff: final
+	@mkdir -p build/signoff-own
+	signoff run -j $(THREADS) signoff/duc.toml; status=$$?; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --config flow/config.mk --routed \
+	  > build/signoff-own/floorplan.log 2>&1 || status=1; \
+	grep "FAIL\|passed" build/signoff-own/floorplan.log; \
+	DESIGN_NETLIST=$(BUILD)/final.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/clock_tree.tcl \
+	  > build/signoff-own/clock_tree.log 2>&1 || status=1; \
+	grep "^clock_tree:" build/signoff-own/clock_tree.log; \
+	for corner in TT SS; do \
+	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/final.v sta -exit scripts/vt_leakage.tcl \
+	    > build/signoff-own/vt_leakage_$$corner.log 2>&1 || status=1; \
+	  grep "^vt_leakage:" build/signoff-own/vt_leakage_$$corner.log; \
+	done; \
+	exit $$status
+
+# Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints.
+# Each model is written from constraints without the driving cells, which would count into every arc.
+VIEWS := build/views
+views: final
+	@mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/duc_views.sdc
+	@for corner in slow fast; do \
+	  $(STAMP) $(VIEWS)/views_$$corner.stamp --log $(VIEWS)/views_$$corner.log \
+	    --inputs $(BUILD)/final.stamp flow/kit.tcl flow/views.tcl $(VIEWS)/duc_views.sdc \
+	    --values "$(LAYOUT_VERSION)" $$corner --outputs $(VIEWS)/duc_$$(echo $$corner | sed 's/slow/ss/;s/fast/ff/').lib \
+	    -- env VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) $(LAYOUT) flow/views.tcl || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(VIEWS)/duc.gds
+	cp $(BUILD)/final.v $(VIEWS)/duc.v
+	cp $(BUILD)/final.spef $(VIEWS)/duc.spef
+	@ls $(VIEWS)
 
 clean-flow:
 	rm -rf $(BUILD)

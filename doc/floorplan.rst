@@ -39,18 +39,22 @@ The width is rounded to the 0.054 um site and the height to two rows (0.54 um), 
 M1 and M2 rails pair up. The synthesized netlist has 50,985 cells, and 52,956 after placement,
 against a planned size of about 50,000 placed cells (runs/001 and runs/003).
 
-The floorplan script computes the outline from the netlist while ``CORE_WIDTH`` and ``CORE_HEIGHT``
-in ``flow/config.mk`` are empty. At RTL freeze you set both to the values that the script printed,
-and the outline stays fixed from then on. The floorplan check holds the placed design, with taps,
-port buffers and repair buffers, to 52 to 60% utilization.
+The outline is frozen. ``CORE_WIDTH`` = 177.390 and ``CORE_HEIGHT`` = 118.260 in ``flow/config.mk``
+are the values that the floorplan script computed from the netlist above, and the script takes
+them as they are. Emptying both makes the script size the core from the netlist again. The
+floorplan check holds the placed and the routed design, with taps, port buffers, clock buffers and
+repair buffers but without fill, to 52 to 60% utilization.
 
 SRAMs
 -----
 
 The SRAMs are taken in name order: the first two (AA, AB) go to the north edge and the last two
 (BA, BB) to the south edge. Each pair stands back to back, R0 on the west and MY on the east, with
-its west side 16 um from the west edge of the core (x = 18.144 um on the die). The north pair is
-flush with the top of the core and the south pair with its bottom.
+its west side 16 um from the west edge of the core (x = 18.144 um on the die). The south pair is
+flush with the bottom of the core. The macro's pins must lie on the M4 tracks (offset 0.012 um,
+pitch 0.048 um) for the router to reach them, and the frozen outline puts the top of the core
+0.036 um off that grid, so the north pair stands 0.036 um below the top of the core (y = 78.384 um).
+The floorplan check takes a pair as flush when it is within one M4 track of its edge.
 
 The macro has all its signal pins on its west edge, on M4. In R0 the pins of the west macro face
 the 16 um strip along the west edge, where its tap banks sit. In MY the pins of the east macro face
@@ -135,22 +139,65 @@ Power grid
      - 1.6 um
      - 10.8 um
 
-Vias join M1 to M2, M2 to M5, M5 to M8 and M8 to M9. The via stacks from M5 to M8 use a cut pitch
-of 0.078 um and those from M8 to M9 one of 0.114 um, wider than the via rules give, because the
-DRC deck asks for more cut spacing on V6 and V8. Each SRAM brings VDD and VSS as horizontal M4
-stripes across its whole width, and the M5 straps that cross it are joined to them. The grid below
-M8 stops at the keep-out. Signals route on M2 to M7 (M1 for pin access), clocks on M4 to M7, and M8
-and M9 carry power alone.
+Vias join M1 to M2, M2 to M5, M5 to M8 and M8 to M9. The via stacks from M5 to M8 use a cut pitch of
+0.078 um and those from M8 to M9 one of 0.114 um, wider than the via rules give, because the DRC
+deck asks for more cut spacing on V6 and V8. The stacks from M5 to M8 also have at most eight rows
+of cuts, because the deck allows M6 no wider than 0.64 um across its direction, and a stack that
+filled the 1.6 um of the M8 strap gave M6 pads of 1.54 um. Each SRAM brings VDD and VSS as
+horizontal M4 stripes across its whole width, and the M5 straps that cross it are joined to them.
+The grid below M8 stops at the keep-out. Signals route on M2 to M7 (M1 for pin access), clocks on M4
+to M7, and M8 and M9 carry power alone.
 
 Clock
 -----
 
-One tree serves each clock. The ``clk`` pin is at the middle of the south edge, and the tree is
-to be rooted at the centre of the core. The SRAMs' clock pins join the register tree rather than a
-macro tree of their own, so that the SRAMs are clocked with the flops that feed them. The ten clock
-gates are instantiated in the RTL, and the tree builder balances the gated branches with the free
-ones. The first budget is 250 ps of insertion delay and 25 ps of skew at the slow corner. The
-``reg_clk`` tree serves the 88 flops of the bridge and its reset synchronizer.
+One tree serves each clock. The ``clk`` pin is at the middle of the south edge, and its root
+buffer stands at the middle of the core, where the flow moves it after the tree is built. The
+SRAMs' clock pins join the register tree rather than a macro tree of their own, so that the SRAMs
+are clocked with the flops that feed them: the flow takes them off the clock net before the tree is
+built and connects each to the leaf net of the nearest register on the same free-running net
+afterwards. The ten clock gates are instantiated in the RTL, and the tree builder balances the
+gated branches with the free ones. The ``reg_clk`` tree serves the 88 flops of the bridge and its
+reset synchronizer.
+
+The tree is built of SLVT buffers (``BUFx12f``, ``BUFx16f`` and ``BUFx24``), with clusters of up to
+30 sinks within 40 um and its wires estimated on M5, where it is routed. A skew limit of 20 ps keeps
+the tree builder from spending skew on timing. The budget is 250 ps of insertion delay and 25 ps of
+skew at the slow corner, measured by ``scripts/clock_tree.tcl`` on the routed design.
+
+.. list-table:: Clock tree of ``clk`` at the slow corner, routed and extracted
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Budget
+   * - Sinks (registers and SRAMs)
+     - 10,965
+     - 
+   * - Insertion delay, latest sink
+     - 207.5 ps
+     - 250 ps
+   * - Skew
+     - 24.8 ps
+     - 25 ps
+   * - Port registers, furthest from the mean arrival
+     - 3.7 ps
+     - 30 ps
+
+The latest sink is the SRAM of ``loader.g_memory[0]`` in the north-west corner. The registers
+near it are mostly tap banks behind their clock gates, so the nearest free-running register, whose
+leaf it shares, stands 25 um away, and the skew comes close to its budget. Arrivals are late ones,
+with the 5% derate.
+
+Routing
+-------
+
+Global routing keeps 25% of each layer's tracks back for the detailed router. Its first pass
+crowds two rows across the FIR's third, where the via stacks from the M5 to the M8 straps take M6
+and M7 tracks, and ends with no overflow after three rounds. The east edge beside the keep-out is
+not among the crowded places. Setup, hold and slew are repaired after the tree, on the global
+routes, and on the extracted wires after the detailed route. A picture of the routed block is in
+``doc/layout.png``.
 
 Scan
 ----

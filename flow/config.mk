@@ -3,8 +3,8 @@
 # Floorplan
 export CORE_UTILIZATION ?= 54
 export CORE_ASPECT ?= 1.5
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+export CORE_WIDTH ?= 177.390
+export CORE_HEIGHT ?= 118.260
 export CORE_MARGIN ?= 2.16
 export MACRO_WEST_GAP ?= 16
 export MACRO_HALO ?= 1.0
@@ -22,6 +22,7 @@ export TOP_STRAP_PITCH ?= 10.8
 export MIN_ROUTING_LAYER ?= M2
 export MAX_ROUTING_LAYER ?= M7
 export MIN_CLOCK_LAYER ?= M4
+export ROUTING_ADJUSTMENT ?= 0.25
 
 # Scan
 export SCAN_CORE_CHAINS ?= 16
@@ -30,6 +31,15 @@ export SCAN_ENABLE_FANOUT ?= 64
 # Placement
 export PLACE_DENSITY ?= 0.62
 export PLACE_SEED ?= 1
+
+# Clock tree and repair after it
+export CTS_BUFFER_SIZES ?= 12f 16f 24
+export CTS_BUFFER_VT ?= SL
+export CTS_CLUSTER_SIZE ?= 30
+export CTS_CLUSTER_DIAMETER ?= 40
+export SETUP_MARGIN ?= 5
+export HOLD_MARGIN ?= 10
+export ROUTED_HOLD_MARGIN ?= 5
 
 # Floorplan check, placed utilization of cells, taps and macros
 export UTILIZATION_MIN ?= 52

@@ -74,8 +74,18 @@ set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
 set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
 set west_x [expr {$margin + round($::env(MACRO_WEST_GAP) / $site_width) * $site_width}]
 set east_x [expr {$west_x + $ram_width}]
-set north_y [expr {$margin + $core_height - $ram_height}]
-set south_y $margin
+
+# Snap each pair onto the M4 tracks, which its pins must meet to be routed.
+# The north pair then stands up to one track pitch below the top of the core.
+set track_offset 0.012
+set track_pitch 0.048
+set pin_box [[$ram_master findMTerm clk] getBBox]
+set pin_middle [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set north_y [expr {floor(($margin + $core_height - $ram_height + $pin_middle - $track_offset) / $track_pitch) \
+  * $track_pitch - $pin_middle + $track_offset}]
+set south_y [expr {ceil(($margin + $pin_middle - $track_offset) / $track_pitch - 1e-6) * $track_pitch - $pin_middle + $track_offset}]
+set north_y [expr {round($north_y * $dbu) / double($dbu)}]
+set south_y [expr {round($south_y * $dbu) / double($dbu)}]
 foreach name $rams x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
     orient {R0 MY R0 MY} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -154,7 +164,8 @@ add_pdn_stripe -grid core -layer M9 -width $::env(TOP_STRAP_WIDTH) -pitch $::env
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Widen the V6 and V8 cut pitch beyond the via rules, as the DRC deck asks.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Keep the stacks from M5 to M8 to eight rows of cuts, because their M6 pads may be at most 0.64 um tall.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the SRAMs' M4 supply stripes to the M5 straps that cross them

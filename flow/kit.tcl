@@ -9,13 +9,20 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 
-# Read the slow corner, RVT first
-foreach vt {R L SL} {
-  foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${stamp}.lib*]
-  }
+# Read the slow corner, RVT first, and the fast one where a stage sets corners
+if {![info exists corners]} {
+  set corners slow
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get {slow SS fast FF typical TT} $corner]
+  foreach vt {R L SL} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${stamp}.lib*]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+}
 
 # Bar the flop with no scan twin, the slivers and new clock gates
 set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}

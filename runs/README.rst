@@ -17,7 +17,8 @@ A run that decided something also has a short record here, named by its number.
      - last stage that the run reached
    * - wns_ps, tns_ps, hold_ps
      - worst and total negative setup slack and worst hold slack at SS, in ps; placed stages use
-       estimated wires and ideal clocks
+       estimated wires and ideal clocks, the clock tree estimated wires, global routes their own
+       estimate, and routed and sign-off stages extracted wires
    * - overflow
      - global routing overflow, once routing is reached
    * - drc
@@ -41,3 +42,14 @@ An empty field was not measured at that stage.
    * - 003, 004
      - ``003-synthesis-aim.rst``: setup missed after the change to 19 taps, and the synthesis aim
        lowered to 85% of the period
+   * - 005
+     - ``005-clock-tree.rst``: the clock trees, the SRAMs on the register tree, the root moved to the
+       middle, and repair at both corners
+   * - 006
+     - ``006-global-route.rst``: global route with no overflow, and where its first pass crowds
+   * - 007, 008
+     - ``007-detailed-route.rst``: the north SRAMs' pins off the M4 tracks, and the clean route after
+       the floorplan put them on
+   * - 009, 010
+     - ``009-first-signoff.rst``: the first sign-off (structure and DRC failed) and the second, which
+       passed

@@ -3,3 +3,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 002,2026-12-20,1b59a62,place,1.4,0.0,8.2,,,11798.5,53696
 003,2026-12-20,e394f4a,place,-8.6,-14.6,9.6,,,11594.6,53071
 004,2026-12-20,e394f4a,place,44.4,0.0,8.9,,,11541.3,52956
+005,2026-12-20,e8d1e72,cts,32.2,0.0,27.5,,,11723,53775
+006,2026-12-20,e8d1e72,grt,15.9,0.0,27.7,0,,11749,54094
+007,2026-12-20,95c1995,grt,18.2,0.0,25.2,0,,11819,
+008,2026-12-20,e8d1e72,route,19.3,0.0,27.4,0,0,11749,54094
+009,2026-12-20,95c1995,signoff,25.3,0.0,,0,0,,
+010,2026-12-20,e8d1e72,signoff,22.2,0.0,27.2,0,0,11749,54094

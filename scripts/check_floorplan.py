@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of the placed design."""
+"""Floorplan and scan check of the placed design, and of its routing once routed."""
 
 import argparse
 import collections
@@ -12,6 +12,7 @@ KIT_LEF = "platforms/asap7/lef"
 CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef"]
 SRAM = "fakeram_256x64"
+M4_TRACK_PITCH = 0.048
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -54,7 +55,7 @@ def unescape(name):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "special": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "wires": {}, "blockages": [], "rows": [], "special": []}
     section = None
     pending = ""
     with open(path) as handle:
@@ -100,7 +101,10 @@ def read_def(path):
                     "special": "+ SPECIAL" in record}
             elif section == "NETS":
                 name = record.split()[1]
-                design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", record)]
+                connections, _, options = record.partition(" + ")
+                design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
+                if "ROUTED" in options:
+                    design["wires"][name] = read_routing(options.split("ROUTED", 1)[1])
             elif section == "BLOCKAGES":
                 rect = [int(value) for value in re.findall(r"-?\d+", record.split("RECT", 1)[1])][:4]
                 kind = "PLACEMENT" if "PLACEMENT" in record else re.search(r"LAYER (\S+)", record).group(1)
@@ -117,6 +121,48 @@ def read_def(path):
                     design["special"].append((layer, [min(int(x1), int(x2)) - half, min(int(y1), int(y2)) - half,
                                                       max(int(x1), int(x2)) + half, max(int(y1), int(y2)) + half]))
     return design
+
+
+def read_routing(text):
+    """Wires and vias of one net as (layer, box), a via under its lower layer and the one above."""
+    shapes = []
+    for piece in text.split(" NEW "):
+        words = piece.replace(";", " ").split()
+        if not words or words[0] not in LAYERS:
+            continue
+        layer = words[0]
+        points = []
+        index = 1
+        while index < len(words):
+            if words[index] == "(" and words[index + 3] == ")":
+                x = points[-1][0] if words[index + 1] == "*" else int(words[index + 1])
+                y = points[-1][1] if words[index + 2] == "*" else int(words[index + 2])
+                points.append((x, y))
+                index += 4
+            elif words[index] == "(" and words[index + 4] == ")":
+                x = points[-1][0] if words[index + 1] == "*" else int(words[index + 1])
+                y = points[-1][1] if words[index + 2] == "*" else int(words[index + 2])
+                points.append((x, y))
+                index += 5
+            elif words[index] == "RECT":
+                dx1, dy1, dx2, dy2 = (int(value) for value in words[index + 2:index + 6])
+                x, y = points[-1]
+                shapes.append((layer, [x + dx1, y + dy1, x + dx2, y + dy2]))
+                index += 7
+            elif words[index].upper().startswith("VIA") and points:
+                x, y = points[-1]
+                shapes.append((layer, [x, y, x, y]))
+                upper = LAYERS.index(layer) + 1
+                if upper < len(LAYERS):
+                    shapes.append((LAYERS[upper], [x, y, x, y]))
+                index += 1
+            else:
+                index += 1
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            shapes.append((layer, [min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)]))
+        if len(points) == 1 and not any(shape for shape in shapes if shape[0] == layer):
+            shapes.append((layer, [points[0][0], points[0][1], points[0][0], points[0][1]]))
+    return shapes
 
 
 def overlaps(a, b):
@@ -153,7 +199,8 @@ def check_utilization(check, design, cells, settings):
     die = design["die"]
     margin = float(settings["CORE_MARGIN"])
     core = (die[2] - die[0]) / dbu - 2 * margin, (die[3] - die[1]) / dbu - 2 * margin
-    area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1] for c in design["components"].values())
+    area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1] for c in design["components"].values()
+               if not c["master"].startswith("FILLER"))
     utilization = 100.0 * area / (core[0] * core[1])
     low, high = float(settings["UTILIZATION_MIN"]), float(settings["UTILIZATION_MAX"])
     print(f"check_floorplan: core {core[0]:.2f} x {core[1]:.2f} um, cells and macros {area:.1f} um2")
@@ -264,8 +311,9 @@ def check_macros(check, design, cells, settings):
         facing_west = pins_on_left == (orient == "R0")
         check.expect(facing_west == west, f"{name} pin edge faces {'west' if facing_west else 'east'}, towards its tap banks")
         box = box_of(ram, cells, dbu)
-        check.expect(box[3] == core[3] if north else box[1] == core[1],
-                     f"{name} flush with the {'north' if north else 'south'} edge of the core")
+        edge_gap = core[3] - box[3] if north else box[1] - core[1]
+        check.expect(0 <= edge_gap < round(M4_TRACK_PITCH * dbu),
+                     f"{name} flush with the {'north' if north else 'south'} edge of the core, on an M4 track ({edge_gap / dbu:.3f} um)")
         check.expect(ram["status"] in ("FIXED", "FIRM", "COVER"), f"{name} is fixed")
         check.expect(covers(core, box), f"{name} inside the core")
     left_north, right_north, left_south, right_south = (box_of(ram, cells, dbu) for _, ram in rams)
@@ -432,7 +480,34 @@ def check_layers(check, design, settings):
     check.expect(not high_pins, f"no signal pin above {high}")
 
 
-def run_checks(def_path, config_path):
+def check_routing(check, design, settings):
+    dbu = design["dbu"]
+    die = design["die"]
+    size = round(float(settings["KEEPOUT_SIZE"]) * dbu)
+    keepout = [die[2] - size, die[1], die[2], die[1] + size]
+    high = settings["MAX_ROUTING_LAYER"]
+    used = collections.Counter()
+    in_keepout = []
+    above = []
+    for net, shapes in design["wires"].items():
+        for layer, box in shapes:
+            used[layer] += 1
+            if LAYERS.index(layer) < 5 and overlaps(box, keepout):
+                in_keepout.append(f"{net} on {layer}")
+            if LAYERS.index(layer) > LAYERS.index(high):
+                above.append(f"{net} on {layer}")
+    print(f"check_floorplan: {len(design['wires'])} routed nets, shapes by layer "
+          + ", ".join(f"{layer} {used[layer]}" for layer in LAYERS if used[layer]))
+    check.expect(design["wires"], "the design is routed")
+    check.expect(not in_keepout, f"no signal routing on M1 to M5 in the keep-out ({len(in_keepout)} found"
+                 + (f": {in_keepout[0]}" if in_keepout else "") + ")")
+    check.expect(not above, f"signal routing on {high} and below ({len(above)} shapes above"
+                 + (f": {above[0]}" if above else "") + ")")
+    power = sorted({layer for layer, _ in design["special"] if LAYERS.index(layer) > LAYERS.index(high)})
+    check.expect(power == ["M8", "M9"], f"power alone on M8 and M9 ({' '.join(power)})")
+
+
+def run_checks(def_path, config_path, routed=False):
     settings = read_config(config_path)
     kit = os.path.join(os.environ["FLOW_HOME"], KIT_LEF)
     cells = read_lef([os.path.join(kit, name) for name in CELL_LEFS])
@@ -445,11 +520,13 @@ def run_checks(def_path, config_path):
     check_macros(check, design, cells, settings)
     check_chains(check, design, cells, settings)
     check_layers(check, design, settings)
+    if routed:
+        check_routing(check, design, settings)
     print(f"check_floorplan: {check.passes} passed, {len(check.failures)} failed")
     return not check.failures
 
 
-def plant_faults(def_path, config_path, folder):
+def plant_faults(def_path, config_path, folder, routed=False):
     """Write copies with one fault each; every copy must fail."""
     os.makedirs(folder, exist_ok=True)
     text = open(def_path).read()
@@ -482,10 +559,23 @@ def plant_faults(def_path, config_path, folder):
         return text.replace(f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} )",
                             f"DIEAREA ( {die[0]} {die[1]} ) ( {wider} {die[3]} )", 1)
 
+    def wire_in_keepout():
+        x, y = die[2] - 5000, die[1] + 5000
+        head, nets = text.split("\nNETS ", 1)
+        nets = re.sub(r"\+ ROUTED (M\d) ", lambda match: f"+ ROUTED M3 ( {x} {y} ) ( {x + 2000} * )\n      NEW {match.group(1)} ",
+                      nets, count=1)
+        return head + "\nNETS " + nets
+
+    def wire_on_m8():
+        head, nets = text.split("\nNETS ", 1)
+        return head + "\nNETS " + re.sub(r"\+ ROUTED M2 ", "+ ROUTED M8 ", nets, count=1)
+
     faults = {"cell_in_keepout": (move_cell, None), "keepout_without_m3_blockage": (drop_blockage, None),
               "macro_turned": (turn_macro, None), "pin_on_wrong_edge": (move_pin, None),
               "chain_broken": (break_chain, None), "utilization_low": (widen_die, None),
               "routing_above_m7": (None, lambda: re.sub(r"MAX_ROUTING_LAYER \?= M7", "MAX_ROUTING_LAYER ?= M8", config))}
+    if routed:
+        faults.update({"wire_in_keepout": (wire_in_keepout, None), "wire_on_m8": (wire_on_m8, None)})
     escaped = []
     for name, (edit_def, edit_config) in faults.items():
         planted_def = os.path.join(folder, f"{name}.def")
@@ -497,8 +587,8 @@ def plant_faults(def_path, config_path, folder):
         open(planted_def, "w").write(new_text)
         open(planted_config, "w").write(new_config)
         print(f"check_floorplan: planted {name}")
-        caught = subprocess.run([sys.executable, __file__, "--def", planted_def, "--config", planted_config],
-                                capture_output=True, text=True)
+        caught = subprocess.run([sys.executable, __file__, "--def", planted_def, "--config", planted_config]
+                                + (["--routed"] if routed else []), capture_output=True, text=True)
         failed = [line for line in caught.stdout.splitlines() if "FAIL" in line]
         if caught.returncode == 0:
             escaped.append(name)
@@ -511,14 +601,15 @@ def plant_faults(def_path, config_path, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True, help="placed design")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed design")
     parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
     parser.add_argument("--faults", help="folder for copies with planted faults, each of which must fail")
+    parser.add_argument("--routed", action="store_true", help="also check the routing of a routed design")
     args = parser.parse_args()
     if args.faults:
-        ok = plant_faults(args.def_path, args.config, args.faults)
+        ok = plant_faults(args.def_path, args.config, args.faults, args.routed)
     else:
-        ok = run_checks(args.def_path, args.config)
+        ok = run_checks(args.def_path, args.config, args.routed)
     sys.exit(0 if ok else 1)
 
 

@@ -41,6 +41,12 @@ output_ns = [0.0, 0.445]
 [[macro]]
 name = "fakeram_256x64"
 
+# Register port
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, and bits 1:0 select nothing"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,24 @@
+# Mallorca-DUC hand-off views
+
+# Load one corner alone, so that its model keeps its own clock-to-output
+set corners [list $::env(VIEW_CORNER)]
+source $::env(FLOW_DIR)/kit.tcl
+set out_dir $::env(BUILD_DIR)
+set view_dir $::env(VIEW_DIR)
+read_db $out_dir/final.odb
+read_spef $out_dir/final.spef
+set ::clock_tree_built 1
+read_constraints $view_dir/duc_views.sdc
+puts "views: $corners corner"
+
+# Write the timing model of the corner
+set suffix [dict get {slow ss fast ff} $corners]
+write_timing_model -corner $corners -library_name duc_$suffix $view_dir/duc_$suffix.lib
+puts "views: wrote $view_dir/duc_$suffix.lib"
+
+# Write the abstract and the constraints once
+if {$corners eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/duc.lef
+  write_sdc $view_dir/duc.sdc
+  puts "views: wrote $view_dir/duc.lef and duc.sdc"
+}

@@ -1,0 +1,17 @@
+name,figure,value
+duc,bench_band_samples_per_cycle,0.5
+duc,bench_cycles,5600
+duc,bench_dac_samples_per_cycle,4
+duc,cell_area_um2,8860.86
+duc,core_area_um2,20978.1
+duc,die_area_um2,22274
+duc,excepted_endpoints,1420
+duc,exceptions,16
+duc,hold_slack_ns,0.009555
+duc,max_delays_ns,1.48889
+duc,period_ns,0.88889
+duc,power_mw,57.4935
+duc,setup_slack_ns,0.022179
+duc,synth_cells,51109
+duc,timed_endpoints,44718
+duc,wire_length_um,217483
