@@ -150,6 +150,10 @@ signoff: final
 	    > build/signoff-own/vt_leakage_$$corner.log 2>&1 || status=1; \
 	  grep "^vt_leakage:" build/signoff-own/vt_leakage_$$corner.log; \
 	done; \
+	tools/scan_check.sh $(BUILD)/final.v $(BUILD)/final.def > build/signoff-own/scan.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-own/scan.log; \
+	tools/reset_check.sh > build/signoff-own/reset.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-own/reset.log; \
 	exit $$status
 
 # Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints.

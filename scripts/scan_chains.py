@@ -147,7 +147,10 @@ def read_def(path, directions):
                 pin_nets[name] = unescape(re.search(r"\+ NET (\S+)", text).group(1))
         elif section == "NETS":
             net = unescape(text.split()[1])
-            for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text):
+
+            # Take the connections only, ahead of any routed wiring
+            connections = text.split(" + ")[0]
+            for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections):
                 if inst == "PIN":
                     continue
                 design.connect(unescape(inst), unescape(pin), net)
