@@ -53,3 +53,5 @@ An empty field was not measured at that stage.
    * - 009, 010
      - ``009-first-signoff.rst``: the first sign-off (structure and DRC failed) and the second, which
        passed
+   * - freeze
+     - ``rtl-freeze.rst``: the commit at which the RTL and the outline are frozen

@@ -1,0 +1,30 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit d2c956c, the last change to rtl/. Run 010 signed off the routed
+design built from it. From here on, a change to the RTL needs a reason from a report, a review or
+a failing test, and is recorded here with its commit.
+
+The outline is frozen with it. ``flow/config.mk`` sets ``CORE_WIDTH`` and ``CORE_HEIGHT``, and the
+floorplan script prints the figures below for the frozen netlist (build/flow/floorplan.log).
+
+.. code-block:: text
+
+   floorplan: cells 8553.7 um2 with 11045 flops at scan area, macros 2809.0 um2
+   floorplan: core 177.390 x 118.260 um, die 181.710 x 122.580 um, utilization 54.2%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Core width, height
+     - 177.390 um, 118.260 um
+   * - Core area
+     - 20,978 um2
+   * - Die width, height
+     - 181.710 um, 122.580 um
+   * - Die area
+     - 22,274 um2
+   * - Utilization with every flop at its scan flop's area
+     - 54.2% at the floorplan, 56.0% routed (run 010)
