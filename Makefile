@@ -28,7 +28,8 @@ export SDC_FILE := $(CURDIR)/constraints/func.sdc
 export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
 .PHONY: all synth floorplan scan place timing check-floorplan check-floorplan-faults check-routed-faults \
-  equiv early ci ci-flow cts global-route route final picture signoff views clean-flow
+  equiv early ci ci-flow cts global-route route final picture signoff signoff-base recover signoff-recovered views \
+  clean-flow
 
 all: place
 
@@ -135,8 +136,11 @@ picture: final
 	klayout -zz -r scripts/layout_image.py -rd gds=$(BUILD)/final.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
 	  -rd width=800 -rd out=doc/layout.png
 
+# Sign-off of the routed base design and of its leakage recovery
+signoff: signoff-base signoff-recovered
+
 # Sign-off of the routed design, then the project's own checks on it
-signoff: final
+signoff-base: final
 	@mkdir -p build/signoff-own
 	signoff run -j $(THREADS) signoff/duc.toml; status=$$?; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --config flow/config.mk --routed \
@@ -154,6 +158,39 @@ signoff: final
 	tail -n 1 build/signoff-own/scan.log; \
 	tools/reset_check.sh > build/signoff-own/reset.log 2>&1 || status=1; \
 	tail -n 1 build/signoff-own/reset.log; \
+	exit $$status
+
+# Leakage recovery: threshold swaps on the routed database, which keep its wires, then a new GDS
+recover: final
+	@$(STAMP) $(BUILD)/recover.stamp --log $(BUILD)/recover.log \
+	  --inputs $(BUILD)/final.stamp flow/kit.tcl flow/recover.tcl constraints/func.sdc --env $(LATE_ENV) \
+	  --values "$(LAYOUT_VERSION)" --outputs $(BUILD)/recovered.odb $(BUILD)/recovered.def $(BUILD)/recovered.v \
+	  -- $(LAYOUT) flow/recover.tcl
+	@$(STAMP) $(BUILD)/merge_gds_recovered.stamp --log $(BUILD)/merge_gds_recovered.log \
+	  --inputs $(BUILD)/recover.stamp flow/merge_gds.py $(KIT_LYT) --values "$(KLAYOUT_VERSION)" \
+	  --outputs $(BUILD)/recovered.gds -- klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/recovered.def \
+	  -rd lyt=$(KIT_LYT) -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd out=$(BUILD)/recovered.gds
+
+# Sign-off of the recovered design, then the project's own checks on it. The clock tree check reads
+# the final parasitics, since the recovery changes no wire.
+signoff-recovered: recover
+	@mkdir -p build/signoff-own-recovered
+	signoff run -j $(THREADS) signoff/duc_recovered.toml; status=$$?; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/recovered.def --config flow/config.mk --routed \
+	  > build/signoff-own-recovered/floorplan.log 2>&1 || status=1; \
+	grep "FAIL\|passed" build/signoff-own-recovered/floorplan.log; \
+	DESIGN_NETLIST=$(BUILD)/recovered.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/clock_tree.tcl \
+	  > build/signoff-own-recovered/clock_tree.log 2>&1 || status=1; \
+	grep "^clock_tree:" build/signoff-own-recovered/clock_tree.log; \
+	for corner in TT SS; do \
+	  for stage in final recovered; do \
+	    CORNER=$$corner DESIGN_NETLIST=$(BUILD)/$$stage.v sta -exit scripts/vt_leakage.tcl \
+	      > build/signoff-own-recovered/vt_leakage_$${stage}_$$corner.log 2>&1 || status=1; \
+	    grep "^vt_leakage:" build/signoff-own-recovered/vt_leakage_$${stage}_$$corner.log; \
+	  done; \
+	done; \
+	tools/scan_check.sh $(BUILD)/recovered.v $(BUILD)/recovered.def > build/signoff-own-recovered/scan.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-own-recovered/scan.log; \
 	exit $$status
 
 # Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints.

@@ -55,3 +55,6 @@ An empty field was not measured at that stage.
        passed
    * - freeze
      - ``rtl-freeze.rst``: the commit at which the RTL and the outline are frozen
+   * - 011
+     - ``011-leakage-recovery.rst``: threshold swaps on the routed database, and the sign-off of the
+       recovered design

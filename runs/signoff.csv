@@ -15,3 +15,19 @@ duc,setup_slack_ns,0.022179
 duc,synth_cells,51109
 duc,timed_endpoints,44718
 duc,wire_length_um,217483
+duc_recovered,bench_band_samples_per_cycle,0.5
+duc_recovered,bench_cycles,5600
+duc_recovered,bench_dac_samples_per_cycle,4
+duc_recovered,cell_area_um2,8860.86
+duc_recovered,core_area_um2,20978.1
+duc_recovered,die_area_um2,22274
+duc_recovered,excepted_endpoints,1420
+duc_recovered,exceptions,16
+duc_recovered,hold_slack_ns,0.009555
+duc_recovered,max_delays_ns,1.48889
+duc_recovered,period_ns,0.88889
+duc_recovered,power_mw,57.0359
+duc_recovered,setup_slack_ns,0.01484
+duc_recovered,synth_cells,51109
+duc_recovered,timed_endpoints,44718
+duc_recovered,wire_length_um,217483
