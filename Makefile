@@ -196,17 +196,17 @@ signoff-recovered: recover
 # Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints.
 # Each model is written from constraints without the driving cells, which would count into every arc.
 VIEWS := build/views
-views: final
+views: recover
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/duc_views.sdc
 	@for corner in slow fast; do \
 	  $(STAMP) $(VIEWS)/views_$$corner.stamp --log $(VIEWS)/views_$$corner.log \
-	    --inputs $(BUILD)/final.stamp flow/kit.tcl flow/views.tcl $(VIEWS)/duc_views.sdc \
+	    --inputs $(BUILD)/recover.stamp flow/kit.tcl flow/views.tcl $(VIEWS)/duc_views.sdc \
 	    --values "$(LAYOUT_VERSION)" $$corner --outputs $(VIEWS)/duc_$$(echo $$corner | sed 's/slow/ss/;s/fast/ff/').lib \
-	    -- env VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) $(LAYOUT) flow/views.tcl || exit 1; \
+	    -- env VIEW_SOURCE=recovered VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) $(LAYOUT) flow/views.tcl || exit 1; \
 	done
-	cp $(BUILD)/final.gds $(VIEWS)/duc.gds
-	cp $(BUILD)/final.v $(VIEWS)/duc.v
+	cp $(BUILD)/recovered.gds $(VIEWS)/duc.gds
+	cp $(BUILD)/recovered.v $(VIEWS)/duc.v
 	cp $(BUILD)/final.spef $(VIEWS)/duc.spef
 	@ls $(VIEWS)
 

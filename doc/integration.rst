@@ -6,7 +6,7 @@ This page is for the owner of the top level that places the four `duc` blocks of
 Hand-off views
 --------------
 
-`make views` writes the views of the signed-off layout into build/views/.
+`make views` writes the views of the recovered layout, which is signed off as `duc_recovered`, into build/views/.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ Hand-off views
    * - File
      - Contents
    * - `duc.gds`
-     - layout, merged with the kit's cells, SRAM cells left as black boxes
+     - layout after leakage recovery, merged with the kit's cells, SRAM cells left as black boxes
    * - `duc.lef`
      - abstract, 181.71 x 122.58 um, class BLOCK, signal pins on M4 to M7, supply pins on M9
    * - `duc_ss.lib`, `duc_ff.lib`

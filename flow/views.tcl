@@ -5,7 +5,7 @@ set corners [list $::env(VIEW_CORNER)]
 source $::env(FLOW_DIR)/kit.tcl
 set out_dir $::env(BUILD_DIR)
 set view_dir $::env(VIEW_DIR)
-read_db $out_dir/final.odb
+read_db $out_dir/$::env(VIEW_SOURCE).odb
 read_spef $out_dir/final.spef
 set ::clock_tree_built 1
 read_constraints $view_dir/duc_views.sdc
