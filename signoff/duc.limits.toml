@@ -72,3 +72,8 @@ min = 4.0
 [[goal]]
 figure = "bench_band_samples_per_cycle"
 min = 0.5
+
+# Outline frozen at RTL freeze: die 181.710 x 122.580 um, core 177.390 x 118.260 um (3:2 at 54% with scan flops)
+[[goal]]
+figure = "die_area_um2"
+max = 22274.02
