@@ -29,7 +29,7 @@ export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
 .PHONY: all synth floorplan scan place timing check-floorplan check-floorplan-faults check-routed-faults \
   equiv early ci ci-flow cts global-route route final picture signoff signoff-base recover signoff-recovered views \
-  clean-flow
+  commit-views clean-flow
 
 all: place
 
@@ -136,13 +136,14 @@ picture: final
 	klayout -zz -r scripts/layout_image.py -rd gds=$(BUILD)/final.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
 	  -rd width=800 -rd out=doc/layout.png
 
-# Sign-off of the routed base design and of its leakage recovery
+# Sign-off of the routed base design and of its leakage recovery; RELEASE=1 applies the release bars
+RELEASE_FLAG := $(if $(filter 1,$(RELEASE)),--release)
 signoff: signoff-base signoff-recovered
 
 # Sign-off of the routed design, then the project's own checks on it
 signoff-base: final
 	@mkdir -p build/signoff-own
-	signoff run -j $(THREADS) signoff/duc.toml; status=$$?; \
+	signoff run -j $(THREADS) $(RELEASE_FLAG) signoff/duc.toml; status=$$?; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --config flow/config.mk --routed \
 	  > build/signoff-own/floorplan.log 2>&1 || status=1; \
 	grep "FAIL\|passed" build/signoff-own/floorplan.log; \
@@ -173,9 +174,15 @@ recover: final
 
 # Sign-off of the recovered design, then the project's own checks on it. The clock tree check reads
 # the final parasitics, since the recovery changes no wire.
-signoff-recovered: recover
+signoff-recovered: views
 	@mkdir -p build/signoff-own-recovered
-	signoff run -j $(THREADS) signoff/duc_recovered.toml; status=$$?; \
+	signoff run -j $(THREADS) $(RELEASE_FLAG) signoff/duc_recovered.toml; status=$$?; \
+	LAYOUT_COMMAND="$(LAYOUT)" python3 scripts/check_views.py --table build/signoff-own-recovered/views.csv \
+	  > build/signoff-own-recovered/views.log 2>&1 || status=1; \
+	grep "FAIL\|check_views: PASS" build/signoff-own-recovered/views.log; \
+	LAYOUT_COMMAND="$(LAYOUT)" python3 scripts/check_views.py --self-test \
+	  > build/signoff-own-recovered/views_faults.log 2>&1 || status=1; \
+	grep "self-test" build/signoff-own-recovered/views_faults.log; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/recovered.def --config flow/config.mk --routed \
 	  > build/signoff-own-recovered/floorplan.log 2>&1 || status=1; \
 	grep "FAIL\|passed" build/signoff-own-recovered/floorplan.log; \
@@ -196,19 +203,30 @@ signoff-recovered: recover
 # Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints.
 # Each model is written from constraints without the driving cells, which would count into every arc.
 VIEWS := build/views
+HANDOFF := python3 scripts/handoff_views.py
 views: recover
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/duc_views.sdc
 	@for corner in slow fast; do \
+	  suffix=$$(echo $$corner | sed 's/slow/ss/;s/fast/ff/'); \
 	  $(STAMP) $(VIEWS)/views_$$corner.stamp --log $(VIEWS)/views_$$corner.log \
 	    --inputs $(BUILD)/recover.stamp flow/kit.tcl flow/views.tcl $(VIEWS)/duc_views.sdc \
-	    --values "$(LAYOUT_VERSION)" $$corner --outputs $(VIEWS)/duc_$$(echo $$corner | sed 's/slow/ss/;s/fast/ff/').lib \
+	    --values "$(LAYOUT_VERSION)" $$corner --outputs $(VIEWS)/written_$$suffix.lib $(VIEWS)/arrival_$$suffix.txt \
 	    -- env VIEW_SOURCE=recovered VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) $(LAYOUT) flow/views.tcl || exit 1; \
 	done
+	$(HANDOFF) lib $(VIEWS)/written_ss.lib $(VIEWS)/duc_ss.lib --corner SS
+	$(HANDOFF) lib $(VIEWS)/written_ff.lib $(VIEWS)/duc_ff.lib --corner FF
+	$(HANDOFF) lef $(VIEWS)/written.lef $(VIEWS)/duc.lef --def $(BUILD)/recovered.def --keepout $(KEEPOUT_SIZE)
+	$(HANDOFF) sdc $(VIEWS)/written.sdc $(VIEWS)/duc.sdc \
+	  --slow-arrival $(VIEWS)/arrival_ss.txt --fast-arrival $(VIEWS)/arrival_ff.txt
 	cp $(BUILD)/recovered.gds $(VIEWS)/duc.gds
 	cp $(BUILD)/recovered.v $(VIEWS)/duc.v
 	cp $(BUILD)/final.spef $(VIEWS)/duc.spef
 	@ls $(VIEWS)
+
+# Copy the released abstract, models and constraints into views/
+commit-views: views
+	cp $(VIEWS)/duc.lef $(VIEWS)/duc_ss.lib $(VIEWS)/duc_ff.lib $(VIEWS)/duc.sdc views/
 
 clean-flow:
 	rm -rf $(BUILD)

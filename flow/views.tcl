@@ -11,14 +11,21 @@ set ::clock_tree_built 1
 read_constraints $view_dir/duc_views.sdc
 puts "views: $corners corner"
 
-# Write the timing model of the corner
+# Record the mean register clock arrival of the corner
 set suffix [dict get {slow ss fast ff} $corners]
-write_timing_model -corner $corners -library_name duc_$suffix $view_dir/duc_$suffix.lib
-puts "views: wrote $view_dir/duc_$suffix.lib"
+set arrival_file [open $view_dir/arrival_$suffix.txt w]
+foreach clock {clk reg_clk} {
+  puts $arrival_file [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $arrival_file
+
+# Write the timing model of the corner
+write_timing_model -corner $corners -library_name duc_$suffix $view_dir/written_$suffix.lib
+puts "views: wrote $view_dir/written_$suffix.lib"
 
 # Write the abstract and the constraints once
 if {$corners eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/duc.lef
-  write_sdc $view_dir/duc.sdc
-  puts "views: wrote $view_dir/duc.lef and duc.sdc"
+  write_abstract_lef -bloat_occupied_layers $view_dir/written.lef
+  write_sdc $view_dir/written.sdc
+  puts "views: wrote $view_dir/written.lef and written.sdc"
 }

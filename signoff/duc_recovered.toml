@@ -92,3 +92,16 @@ mode = "func"
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.575
+
+# Hand-off views, held to the ones that make views has just written
+[[rebuilt]]
+committed = "views/duc.lef"
+built = "build/views/duc.lef"
+
+[[rebuilt]]
+committed = "views/duc_*.lib"
+built = "build/views/duc_*.lib"
+
+[[rebuilt]]
+committed = "views/duc.sdc"
+built = "build/views/duc.sdc"
