@@ -36,6 +36,10 @@ step reset_check tools/reset_check.sh
 step reset_check_fault tools/reset_check.sh --self-test
 step signoff_bench signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step flow make ci-flow
+step views_abstract python3 scripts/check_views.py --abstract-only --lef views/duc.lef \
+  --netlist build/flow/placed.v --def build/flow/placed.def
+step views_abstract_fault python3 scripts/check_views.py --abstract-only --self-test --lef views/duc.lef \
+  --netlist build/flow/placed.v --def build/flow/placed.def
 step scan_check tools/scan_check.sh build/flow/placed.v build/flow/placed.def
 step scan_check_fault tools/scan_check.sh --self-test build/flow/placed.v
 
