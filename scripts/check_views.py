@@ -216,10 +216,17 @@ def compare(corner, model, flat, table):
     over = [entry for entry in worst if entry[0] > TOLERANCE_PS]
     check.expect(timed > 0 and not over, f"{timed} port checks within {TOLERANCE_PS:g} ps of the flat block"
                  + (f", {len(over)} beyond, worst {over[0][1][0]} {over[0][1][1]} by {over[0][0]:.2f} ps" if over else ""))
-    for difference, (port, kind), one, other in worst[:8]:
-        line = f"{CORNERS[corner].upper()},{port},{one[0]},{kind},{other[1]},{other[2]:.2f},{one[2]:.2f},{one[2] - other[2]:+.2f}"
-        table.append(line)
-        print(f"check_views: {line}")
+    # List the worst difference of each kind of port check
+    for direction in ("input", "output"):
+        for kind in ("setup", "hold"):
+            entries = [entry for entry in worst if entry[2][0] == direction and entry[1][1] == kind]
+            if not entries:
+                continue
+            difference, (port, _), one, other = entries[0]
+            line = (f"{CORNERS[corner].upper()},{direction},{kind},{len(entries)},{port},{other[1]},"
+                    f"{other[2]:.2f},{one[2]:.2f},{one[2] - other[2]:+.2f}")
+            table.append(line)
+            print(f"check_views: worst {line}")
     return check.failures
 
 
@@ -297,7 +304,7 @@ def main():
         jobs = {(side, corner): pool.submit(timing, args, folder, side, corner)
                 for corner in CORNERS for side in ("model", "flat")}
         results = {key: job.result() for key, job in jobs.items()}
-    table = ["corner,port,direction,check,clock,flat_ps,model_ps,difference_ps"]
+    table = ["corner,direction,check,ports,worst_port,clock,flat_slack_ps,model_slack_ps,difference_ps"]
     for corner in CORNERS:
         failures += compare(corner, results["model", corner], results["flat", corner], table)
     if args.table:
