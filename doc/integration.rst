@@ -1,12 +1,12 @@
 Mallorca-DUC integration
 ========================
 
-This page is for the owner of the top level that places the four `duc` blocks of the transceiver. It covers the hand-off views, the block's edges and supplies, its clocks and resets, and the budgets that the top must keep. The ports and registers are in the interface document (Mallorca-DUC interface).
+This page is for the owner of the top level that places the four `duc` blocks of the transceiver. It covers the hand-off views, the block's edges, keep-out and supplies, its clocks and resets, and the budgets that the top must keep. The ports and registers are in the interface document (Mallorca-DUC interface).
 
 Hand-off views
 --------------
 
-`make views` writes the views of the recovered layout, which is signed off as `duc_recovered`, into build/views/.
+The views come from the recovered layout, which is signed off as `duc_recovered`. `make views` writes them into build/views/. The abstract, the two timing models and the constraints of release 1.0 are committed under views/, and the sign-off check `rebuilt` holds each of them to the one that `make views` has just written. GDS, netlist and parasitics are not committed, and `make views` builds them.
 
 .. list-table::
    :header-rows: 1
@@ -15,32 +15,160 @@ Hand-off views
      - Contents
    * - `duc.gds`
      - layout after leakage recovery, merged with the kit's cells, SRAM cells left as black boxes
-   * - `duc.lef`
-     - abstract, 181.71 x 122.58 um, class BLOCK, signal pins on M4 to M7, supply pins on M9
-   * - `duc_ss.lib`, `duc_ff.lib`
+   * - `duc.lef` (committed)
+     - abstract, 181.71 x 122.58 um, class BLOCK, signal pins on M4 (west and east) and M5 (north and south), supply pins on M9
+   * - `duc_ss.lib`, `duc_ff.lib` (committed)
      - timing models at SS and FF, each written in a session with one corner loaded, from constraints without driving cells
+   * - `duc.sdc` (committed)
+     - the block's constraints on its ports alone, with the budgets counted from the clock pins
    * - `duc.v`
      - routed netlist
    * - `duc.spef`
      - parasitics of the routed layout
-   * - `duc.sdc`
-     - the functional constraints
 
-The timing models leave out the exceptions that name inner pins (the register port crossing and the reset bounds), so they can be tighter than the block itself. The SRAM's view is typical only, so every figure through an SRAM is an estimate.
+The timing models hold nominal delays. Apply the 5% OCV derate of `duc.sdc` to the block's instance as to the top's own cells, and the model then times every port as the flat block does. The SRAM's view is typical only, so every figure through an SRAM is an estimate.
 
-Edges and supplies
+Reading the views at a top level
+--------------------------------
+
+`make signoff` runs scripts/check_views.py after the recovered design's sign-off. It reads the technology LEF, the abstract and one timing model into a top level (`duc_top`) that instantiates the block and brings every port out under its own name, applies `duc.sdc`, and takes the worst setup and hold slack of each port to each clock. It does the same on the flat routed netlist with its parasitics, one corner a session, and compares the two. It also holds the abstract to the floorplan: its size equals the die, every port is a pin on its planned edge and layer, VDD and VSS are pins on M9, M1 to M7 are obstructed, and M1 to M5 are open over the keep-out. With `--self-test` it moves one pin from M4 to M6 and lengthens one setup arc by 40 ps, and each of those must fail. CI runs the abstract part on the committed `duc.lef` against the placed floorplan.
+
+The tolerance is 2 ps on each port check. Both sides read the same constraints, so a difference in slack is a difference in the setup or hold requirement of an input, or in the clock to output of an output. The model looks its arcs up in tables of input slew and output load, which the flat timing computes at the exact load, so interpolation between the table's load points (2.3, 5.8 and 46 fF around the 5 fF load) gives differences of a few tenths of a picosecond. 2 ps is four times the worst one seen and 0.2% of the core period. The reset bounds ignore the clock latency, but the model's arcs already contain it, so for `rst_n` and `reg_rst_n` the script adds the early clock arrival at the capturing register to the flat slack before it compares.
+
+.. list-table:: Worst difference of each kind of port check, model minus flat block (run 012)
+   :header-rows: 1
+
+   * - Corner
+     - Port check
+     - Ports
+     - Worst port
+     - Flat slack (ps)
+     - Model slack (ps)
+     - Difference (ps)
+   * - SS
+     - input setup
+     - 134
+     - `reg_rst_n`
+     - 506.27
+     - 506.26
+     - -0.01
+   * - SS
+     - input hold
+     - 132
+     - `scan_in[9]`
+     - 23.24
+     - 23.24
+     - 0.00
+   * - SS
+     - output setup
+     - 179
+     - `scan_out[16]`
+     - 2892.33
+     - 2891.85
+     - -0.48
+   * - SS
+     - output hold
+     - 179
+     - `scan_out[7]`
+     - 157.27
+     - 157.04
+     - -0.23
+   * - FF
+     - input setup
+     - 134
+     - `reg_we`
+     - 3096.45
+     - 3096.44
+     - -0.01
+   * - FF
+     - input hold
+     - 132
+     - `scan_in[9]`
+     - 22.90
+     - 22.90
+     - 0.00
+   * - FF
+     - output setup
+     - 179
+     - `dac_data[104]`
+     - 389.17
+     - 388.85
+     - -0.32
+   * - FF
+     - output hold
+     - 179
+     - `scan_out[0]`
+     - 76.73
+     - 76.58
+     - -0.15
+
+Edges and keep-out
 ------------------
 
 Band inputs and `frame_strobe` are on the west edge, the DAC bus on the east edge above the keep-out, the register port on the north edge east of the SRAMs, and clocks, resets, test and scan ports on the south edge. The DAC bus crosses a channel to the converter interface, so place the converter interface east of the block.
 
-The 20 x 20 um keep-out at the south-east corner holds the temperature and process monitor. The block has no cells there and no wiring on M1 to M5, and the top must keep the same rule over it. Signals inside the block use M1 to M7, so the top may route over the block only on M8 and M9, where the block's supply straps are. VDD and VSS are vertical M9 straps, 1.6 um wide at a pitch of 10.8 um. Connect the top's grid to every strap.
+The 20 x 20 um keep-out at the south-east corner (x from 161.71 to 181.71 um and y from 0 to 20 um in the block's own coordinates) holds the temperature and process monitor. The block has no cells there and no wiring on M1 to M5, and its abstract leaves M1 to M5 open there. Place the block unrotated (R0), or transform the square with the block. Then place the monitor as a fixed instance inside the square, with its cells, pins and wires on M1 to M5 alone, because M6 and M7 are obstructed over the whole block and M8 and M9 carry the block's straps. Its signal and supply wires leave the square across the block's south or east edge on M1 to M5. The block's outline is a rectangle, so a placement check at the top reports the monitor as overlapping the block: that overlap is by design, and only that pair may be exempted.
 
-Static IR drop inside the block is 0.82% of the supply at the typical corner with its straps fed ideally (run 010). The specification allows 2% from the bumps to the cells, so the top's own grid and bumps have about 1.2% to spend.
+Supplies and IR drop
+--------------------
+
+Signals inside the block use M1 to M7, so the top may route over the block only on M8 and M9, between the block's straps. VDD and VSS are vertical M9 straps, 1.6 um wide at a pitch of 10.8 um, and are the block's supply pins. Horizontal M8 straps of the same width and pitch lie under them and are obstructions in the abstract. Connect the top's grid to every M9 strap.
+
+Static IR drop inside the block is 0.82% of the supply at the typical corner with its straps fed ideally (run 010). The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps have 1.18% of the supply to spend.
 
 Clocks and resets
 -----------------
 
-The core clock reaches its registers about 189 ps after the `clk` pin at SS (mean arrival, 207 ps at the latest SRAM clock pin). Port budgets count from the mean arrival, as the neighbouring blocks' do, and the input and DAC registers are clocked within 4 ps of that mean. The register port clock `reg_clk` is asynchronous to `clk`.
+.. list-table:: Mean clock arrival at the registers (release run 012)
+   :header-rows: 1
+
+   * - Clock
+     - SS, sharp edge at the pin
+     - FF, sharp edge at the pin
+     - SS, BUFx4 driving the pin
+     - FF, BUFx4 driving the pin
+   * - `clk`
+     - 148.8 ps
+     - 101.1 ps
+     - 175.3 ps
+     - 112.0 ps
+   * - `reg_clk`
+     - 42.0 ps
+     - 28.9 ps
+     - 53.4 ps
+     - 34.0 ps
+
+The first two columns are the insertion delay that the timing models hold, and the last two are those of the block's sign-off, whose ports are driven by a BUFx4. The latest clock pin of `clk` is an SRAM's, at 207.5 ps at SS. The input and DAC registers are clocked within 4 ps of the mean. The register port clock `reg_clk` is asynchronous to `clk`. Give each `duc` instance's clock pins the same arrival in the top's tree, since the DAC buses of the four blocks meet at the converter interface.
+
+Port budgets count from the mean arrival, as the neighbouring blocks' do. `duc.sdc` counts them from the clock pins instead, so that they apply to the timing models: each setup budget moves by the SS mean arrival and each hold budget by the FF one.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - From the mean arrival (max, min)
+     - In duc.sdc, from the clock pin (max, min)
+   * - `band_*`, `frame_strobe`, `scan_in[15:0]`
+     - `clk`
+     - input 400 ps, 0 ps
+     - input 548.8 ps, 101.1 ps
+   * - `dac_*`, `scan_out[15:0]`
+     - `clk`
+     - output 445 ps, 0 ps
+     - output 296.2 ps, -101.1 ps
+   * - `reg_req`, `reg_we`, `reg_addr`, `reg_wdata`, `scan_in[16]`
+     - `reg_clk`
+     - input 3300 ps, 0 ps
+     - input 3342.0 ps, 28.9 ps
+   * - `reg_ack`, `reg_rdata`, `scan_out[16]`
+     - `reg_clk`
+     - output 3300 ps, 0 ps
+     - output 3258.0 ps, -28.9 ps
+   * - `rst_n`, `reg_rst_n`
+     - none
+     - 600 ps into the reset synchronizers, no hold
+     - the same
 
 Hold `rst_n` asserted until `reg_rst_n` has been asserted for at least four `reg_clk` cycles at power-up. Each reset may then be released or asserted alone.
 
