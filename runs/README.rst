@@ -58,3 +58,6 @@ An empty field was not measured at that stage.
    * - 011
      - ``011-leakage-recovery.rst``: threshold swaps on the routed database, and the sign-off of the
        recovered design
+   * - 012
+     - ``012-release.rst``: the release run of version 1.0 from a fresh clone, its worst paths, and
+       four further DRC draws

@@ -10,3 +10,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 009,2026-12-20,95c1995,signoff,25.3,0.0,,0,0,,
 010,2026-12-20,e8d1e72,signoff,22.2,0.0,27.2,0,0,11749,54094
 011,2026-12-20,0b58fde,signoff,14.8,0.0,27.1,0,0,11749,54094
+012,2026-12-20,f027a45,signoff,14.8,0.0,27.1,0,0,11749,54094
