@@ -114,7 +114,7 @@ Supplies and IR drop
 
 Signals inside the block use M1 to M7, so the top may route over the block only on M8 and M9, between the block's straps. VDD and VSS are vertical M9 straps, 1.6 um wide at a pitch of 10.8 um, and are the block's supply pins. Horizontal M8 straps of the same width and pitch lie under them and are obstructions in the abstract. Connect the top's grid to every M9 strap.
 
-Static IR drop inside the block is 0.82% of the supply at the typical corner with its straps fed ideally (run 010). The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps have 1.18% of the supply to spend.
+Static IR drop inside the block is 0.82% of the supply at the typical corner with its straps fed ideally (run 012, before and after recovery). The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps have 1.18% of the supply to spend.
 
 Clocks and resets
 -----------------
