@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import sys
 
@@ -11,6 +12,8 @@ import klayout.db as db
 parser = argparse.ArgumentParser()
 parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs, one for each draw")
 parser.add_argument("--die", type=int, required=True, help="how many windows the die has")
+parser.add_argument("--size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                    help="die size in um, to draw a map of the windows checked (#) and not (.)")
 args = parser.parse_args()
 
 # Name each window by the extent of its first vias, which the cut keeps only near the window. Wires and
@@ -38,6 +41,19 @@ for folder in args.folders:
     for extent in extents:
         seen.setdefault(extent, folder)
     print(f"drc_windows: {folder}: {len(files)} windows, {new} not in an earlier draw")
+# Draw the die's 10 um windows, north at the top, each marked where a draw's vias centre in it
+if args.size:
+    width, height = args.size
+    columns, lines = math.ceil(width / 10), math.ceil(height / 10)
+    if columns * lines != args.die:
+        sys.exit(f"drc_windows: {width:g} x {height:g} um has {columns * lines} windows, not {args.die}")
+    marked = set()
+    for extent in seen:
+        if extent[0] != "no vias":
+            x, y = (extent[0] + extent[2]) / 2, (extent[1] + extent[3]) / 2
+            marked.add((min(int(x / (width / columns)), columns - 1), min(int(y / (height / lines)), lines - 1)))
+    for line in reversed(range(lines)):
+        print("drc_windows: " + "".join("#" if (column, line) in marked else "." for column in range(columns)))
 if len(seen) > args.die:
     sys.exit(f"drc_windows: {len(seen)} distinct windows, more than the die's {args.die}")
 print(f"drc_windows: {len(seen)} distinct windows of the die's {args.die} in {len(args.folders)} draws")
