@@ -196,8 +196,33 @@ from their time stamps.
 The report does not name the windows. scripts/drc_windows.py tells them apart by the extent of the
 first vias in each window's cut, which the cut keeps only near the window, and counted 133 distinct
 windows of the 247 in the five draws. The draw favours windows with more wires, so later draws found
-fewer new ones. No marker turned up, so the flow was not changed. The other 114 windows were not
-checked.
+fewer new ones. No marker turned up, so the flow was not changed.
+
+Eight more draws (seeds 5 to 12, the same command, four at a time on two or three cores each) found
+no marker beyond a stock block's either, with 18,316 to 19,334 stock markers each. They added 58
+windows, 1 to 12 a draw, for 191 distinct windows of 247 in 13 draws. The map below marks each
+window that a draw checked (#), with north at the top:
+
+.. code-block:: text
+
+   drc_windows: ......#...#######..
+   drc_windows: ##.....############
+   drc_windows: ##...######.#######
+   drc_windows: ##...##############
+   drc_windows: ####.##############
+   drc_windows: #########.#.#######
+   drc_windows: .###.#############.
+   drc_windows: #########.####.####
+   drc_windows: ###################
+   drc_windows: ##...##############
+   drc_windows: ##...########.###.#
+   drc_windows: ##...############..
+   drc_windows: ##....#####........
+   drc_windows: 191 distinct windows of the die's 247 in 13 draws
+
+The 56 windows left unchecked lie mostly over the four SRAMs (columns 3 to 5 from the west), along
+the north edge, and along the south edge east of the middle, where the keep-out is. These hold the
+fewest signal wires, which is why the draw reaches them last.
 
 Not run
 -------
