@@ -19,6 +19,7 @@ FLOW_ENV := CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACR
   KEEPOUT_SIZE TAP_DISTANCE RAIL_PITCH M5_STRAP_WIDTH M5_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SCAN_CORE_CHAINS PLACE_DENSITY PLACE_SEED
 LATE_ENV := $(FLOW_ENV) CTS_BUFFER_SIZES CTS_BUFFER_VT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS \
+  SRAM_CLOCK_BUFFER_SIZES SRAM_CLOCK_OFFSET SRAM_TAP_REACH SRAM_TAP_DEPTH SRAM_STAGE_ESTIMATE SRAM_WIRE_ESTIMATE \
   SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_HOOK
 
 export FLOW_DIR := $(CURDIR)/flow
@@ -29,7 +30,7 @@ export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
 .PHONY: all synth floorplan scan place timing check-floorplan check-floorplan-faults check-routed-faults \
   equiv early ci ci-flow cts global-route route final picture signoff signoff-base recover signoff-recovered views \
-  commit-views clean-flow
+  commit-views clean-flow clock-picture
 
 all: place
 
@@ -136,6 +137,12 @@ picture: final
 	klayout -zz -r scripts/layout_image.py -rd gds=$(BUILD)/final.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
 	  -rd width=800 -rd out=doc/layout.png
 
+# Clock tree of clk over the floorplan, from the routed DEF
+CLOCK_TABLE := build/clock_tree.csv
+clock-picture: final
+	DESIGN_DEF=$(BUILD)/final.def CLOCK_TREE_CSV=$(CLOCK_TABLE) openroad -exit -no_splash scripts/clock_tree_image.tcl
+	python3 scripts/clock_tree_image.py $(CLOCK_TABLE) --out doc/clock_tree.png --title final.def
+
 # Sign-off of the routed base design and of its leakage recovery; RELEASE=1 applies the release bars
 RELEASE_FLAG := $(if $(filter 1,$(RELEASE)),--release)
 signoff: signoff-base signoff-recovered
@@ -147,9 +154,14 @@ signoff-base: final
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --config flow/config.mk --routed \
 	  > build/signoff-own/floorplan.log 2>&1 || status=1; \
 	grep "FAIL\|passed" build/signoff-own/floorplan.log; \
-	DESIGN_NETLIST=$(BUILD)/final.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/clock_tree.tcl \
-	  > build/signoff-own/clock_tree.log 2>&1 || status=1; \
-	grep "^clock_tree:" build/signoff-own/clock_tree.log; \
+	for corner in SS FF; do \
+	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/final.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/clock_tree.tcl \
+	    > build/signoff-own/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep "^clock_tree:" build/signoff-own/clock_tree_$$corner.log; \
+	done; \
+	DESIGN_NETLIST=$(BUILD)/final.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/power_groups.tcl \
+	  > build/signoff-own/power_groups.log 2>&1 || status=1; \
+	grep "^power_groups:" build/signoff-own/power_groups.log; \
 	for corner in TT SS; do \
 	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/final.v sta -exit scripts/vt_leakage.tcl \
 	    > build/signoff-own/vt_leakage_$$corner.log 2>&1 || status=1; \
@@ -186,9 +198,14 @@ signoff-recovered: views
 	python3 scripts/check_floorplan.py --def $(BUILD)/recovered.def --config flow/config.mk --routed \
 	  > build/signoff-own-recovered/floorplan.log 2>&1 || status=1; \
 	grep "FAIL\|passed" build/signoff-own-recovered/floorplan.log; \
-	DESIGN_NETLIST=$(BUILD)/recovered.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/clock_tree.tcl \
-	  > build/signoff-own-recovered/clock_tree.log 2>&1 || status=1; \
-	grep "^clock_tree:" build/signoff-own-recovered/clock_tree.log; \
+	for corner in SS FF; do \
+	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/recovered.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/clock_tree.tcl \
+	    > build/signoff-own-recovered/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep "^clock_tree:" build/signoff-own-recovered/clock_tree_$$corner.log; \
+	done; \
+	DESIGN_NETLIST=$(BUILD)/recovered.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/power_groups.tcl \
+	  > build/signoff-own-recovered/power_groups.log 2>&1 || status=1; \
+	grep "^power_groups:" build/signoff-own-recovered/power_groups.log; \
 	for corner in TT SS; do \
 	  for stage in final recovered; do \
 	    CORNER=$$corner DESIGN_NETLIST=$(BUILD)/$$stage.v sta -exit scripts/vt_leakage.tcl \

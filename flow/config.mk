@@ -33,10 +33,17 @@ export PLACE_DENSITY ?= 0.62
 export PLACE_SEED ?= 1
 
 # Clock tree and repair after it
-export CTS_BUFFER_SIZES ?= 12f 16f 24
-export CTS_BUFFER_VT ?= SL
+export CTS_BUFFER_SIZES ?= 16f 24
+export CTS_BUFFER_VT ?= L
 export CTS_CLUSTER_SIZE ?= 30
 export CTS_CLUSTER_DIAMETER ?= 40
+export SRAM_CLOCK_BUFFER_SIZES ?= 8 12f 16f 24
+export SRAM_CLOCK_OFFSET ?= 30
+export SRAM_CLOCK_TOLERANCE ?= 10
+export SRAM_TAP_REACH ?= 90
+export SRAM_TAP_DEPTH ?= 3
+export SRAM_STAGE_ESTIMATE ?= 35
+export SRAM_WIRE_ESTIMATE ?= 0.6
 export SETUP_MARGIN ?= 5
 export HOLD_MARGIN ?= 10
 export ROUTED_HOLD_MARGIN ?= 5

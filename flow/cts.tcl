@@ -18,60 +18,134 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set pin [$inst findITerm clk]
   lappend rams $inst
-  set ram_clock [$pin getNet]
   $pin disconnect
 }
 puts "cts: [llength $rams] SRAM clock pins held off the tree"
-
-# Note the registers that share the SRAMs' clock net, ahead of any gate
-set free_registers {}
-foreach iterm [$ram_clock getITerms] {
-  set inst [$iterm getInst]
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend free_registers $inst
-  }
-}
-puts "cts: [llength $free_registers] registers on [$ram_clock getName] with the SRAMs"
 
 # Build both trees, the gated branches balanced with the free ones
 set clock_buffers [lmap size $::env(CTS_BUFFER_SIZES) { string cat BUFx${size}_ASAP7_75t_$::env(CTS_BUFFER_VT) }]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -balance_levels {*}$::env(CTS_TOOL_ARGS)
+  -balance_levels -apply_ndr half {*}$::env(CTS_TOOL_ARGS)
 
-# Move the root of the core clock to the middle of the core, on a site, for the detailed placement to legalize
-set core [$block getCoreArea]
-set site_width 54
-set row_height 270
-set middle_x [expr {[$core xMin] + (([$core xMax] - [$core xMin]) / 2 / $site_width) * $site_width}]
-set middle_y [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / 2 / $row_height) * $row_height}]
+# Report where the tree builder put the root. It centres the root on the sinks, about 18 um south of the
+# middle of the core; moving it to the middle lengthened the wire from the clock port and cost some
+# 4 ps of insertion delay.
 set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 lassign [$root getLocation] x y
-$root setLocation $middle_x $middle_y
-puts [format "cts: root %s moved from %.1f %.1f to %.1f %.1f um" [$root getName] \
-  [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$middle_x / 1000.0}] [expr {$middle_y / 1000.0}]]
+puts [format "cts: root %s at %.1f %.1f um" [$root getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
-# Hang each SRAM on the leaf net of the nearest free-running register
+# Find the free-running part of the tree of clk, ahead of every clock gate, with each net's depth
+# below the clock port
+set free_nets {}
+set pending [list [[$block findBTerm clk] getNet] 0]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net depth]
+  lappend free_nets $net $depth
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet] [expr {$depth + 1}]
+    }
+  }
+}
+puts "cts: [expr {[llength $free_nets] / 2}] nets on the free-running tree of clk"
+
+# Time the tree on its estimated wires
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend register_arrivals [get_property $pin arrival_max_rise]
+}
+set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set target [expr {$mean - $::env(SRAM_CLOCK_OFFSET)}]
+puts [format "cts: registers of clk at %.1f ps on average, SRAM clock pins aimed at %.1f ps" $mean $target]
+
+# Give each SRAM a leaf driver of its own. An SRAM clock pin loads a leaf as much as some 50
+# registers, so it gets a buffer sized for it, tapped from the branch whose arrival puts the pin
+# the stated offset ahead of the registers.
+set sram_buffers [lmap size $::env(SRAM_CLOCK_BUFFER_SIZES) { string cat BUFx${size}_ASAP7_75t_$::env(CTS_BUFFER_VT) }]
+set tap_reach [expr {$::env(SRAM_TAP_REACH) * 1000}]
+set index 0
 foreach ram $rams {
   set pin [$ram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach inst $free_registers {
-    set net [[$inst findITerm CLK] getNet]
-    lassign [$inst getLocation] x y
-    set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$here < $best_distance} {
-      set best_distance $here
-      set best $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_buffers 0]] clkbuf_sram_${index}_clk]
+  set net [odb::dbNet_create $block clknet_sram_${index}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # Tap the branch one level above the registers' leaves, so that the SRAM's own leaf stands in for
+  # the last stage of the tree. Rank the taps in reach by their arrival plus a leaf stage and the wire.
+  set taps {}
+  foreach {tap depth} $free_nets {
+    set driver [$tap getFirstOutput]
+    if {$depth != $::env(SRAM_TAP_DEPTH) || $driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $tap_reach} continue
+    set arrival [get_property [get_pins [$driver getName /]] arrival_max_rise]
+    set estimate [expr {$arrival + $::env(SRAM_STAGE_ESTIMATE) + $::env(SRAM_WIRE_ESTIMATE) * $distance / 1000.0}]
+    lappend taps [list $tap $x $y [expr {abs($estimate - $target)}]]
+  }
+  set taps [lrange [lsort -real -index 3 $taps] 0 5]
+  if {[llength $taps] == 0} {
+    error "cts: no tap at depth $::env(SRAM_TAP_DEPTH) within $::env(SRAM_TAP_REACH) um of [$ram getName]"
+  }
+
+  # Try each tap with each buffer size, the buffer a fifth of the way from the tap's driver to the
+  # pin, then the three best with the buffer halfway and four fifths of the way
+  set trials {}
+  foreach entry $taps {
+    lassign $entry tap x y
+    foreach cell $sram_buffers {
+      lappend trials [list $tap $x $y $cell 0.2]
     }
   }
-  $pin connect $best
-  puts [format "cts: [$ram getName] clock on [$best getName], %.1f um away" [expr {$best_distance / 1000.0}]]
+  set results {}
+  foreach pass {1 2} {
+    foreach trial $trials {
+      lassign $trial tap x y cell share
+      set buffer_x [expr {round($x + ($pin_x - $x) * $share)}]
+      set buffer_y [expr {round($y + ($pin_y - $y) * $share)}]
+      $buffer setLocation $buffer_x $buffer_y
+      $buffer setPlacementStatus PLACED
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $tap
+      replace_cell [$buffer getName] $cell
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$pin getName /]] arrival_max_rise]
+      puts [format "cts: %s from %s by %s at %.1f of the way arrives at %.1f ps" [$ram getName] \
+        [$tap getName] $cell $share $arrival]
+      lappend results [list $tap $x $y $cell $share [expr {abs($arrival - $target)}] $buffer_x $buffer_y $arrival]
+    }
+    set results [lsort -real -index 5 $results]
+    set trials {}
+    foreach result [lrange $results 0 2] {
+      lassign $result tap x y cell
+      lappend trials [list $tap $x $y $cell 0.5] [list $tap $x $y $cell 0.8]
+    }
+  }
+  lassign [lindex $results 0] tap x y cell share miss buffer_x buffer_y arrival
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tap
+  $buffer setLocation $buffer_x $buffer_y
+  replace_cell [$buffer getName] $cell
+  puts [format "cts: %s on its own leaf from %s by %s, %.1f ps, %+.1f ps from the registers' mean" \
+    [$ram getName] [$tap getName] $cell $arrival [expr {$arrival - $mean}]]
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [$net getName]]
+  incr index
 }
 
-# Time the tree: propagated clocks and port budgets from the mean arrival
-set ::clock_tree_built 1
+# Time the whole tree: propagated clocks and port budgets from the mean arrival
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_latency

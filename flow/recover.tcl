@@ -38,8 +38,9 @@ report_round "before"
 set slew_before [sta::max_slew_violation_count]
 set capacitance_before [sta::max_capacitance_violation_count]
 
-# Find the cells that may move up a threshold. Clock tree cells, which drive clock nets, stay as
-# they are, because the skew is within a picosecond of its budget.
+# Find the cells that may move up a threshold. Cells that drive clock nets stay as they are: an LVT
+# leaf swapped to RVT moves some 30 registers by about 10 ps at SS while the data paths behind them
+# still pass the guards, and a swapped trunk cell moves whole branches and the insertion delay.
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
