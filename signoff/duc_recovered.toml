@@ -88,10 +88,11 @@ reason = "in test mode the tester drives both resets past the synchronizers and 
 [power]
 mode = "func"
 
-# Leakage at TT below the base design's 0.587 mW, which the four SRAMs' 0.516 mW dominate
+# Leakage at TT, on the power check's own basis, at most 0.550 mW. The four SRAMs' 0.516 mW dominate
+# it, and release 1.0's recovered design gave 0.560 mW with its SLVT clock tree.
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.575
+max = 0.550
 
 # Hand-off views, held to the ones that make views has just written
 [[rebuilt]]
