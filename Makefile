@@ -18,7 +18,7 @@ STAMP := python3 scripts/stamp.py
 FLOW_ENV := CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_WEST_GAP MACRO_HALO \
   KEEPOUT_SIZE TAP_DISTANCE RAIL_PITCH M5_STRAP_WIDTH M5_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SCAN_CORE_CHAINS PLACE_DENSITY PLACE_SEED
-LATE_ENV := $(FLOW_ENV) CTS_BUFFER_SIZES CTS_BUFFER_VT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS \
+LATE_ENV := $(FLOW_ENV) CTS_BUFFER_SIZES CTS_BUFFER_VT CTS_LEAF_BUFFER_SIZE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS \
   SRAM_CLOCK_BUFFER_SIZES SRAM_CLOCK_OFFSET SRAM_TAP_REACH SRAM_TAP_DEPTH SRAM_STAGE_ESTIMATE SRAM_WIRE_ESTIMATE \
   SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_HOOK
 
@@ -162,6 +162,10 @@ signoff-base: final
 	DESIGN_NETLIST=$(BUILD)/final.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/power_groups.tcl \
 	  > build/signoff-own/power_groups.log 2>&1 || status=1; \
 	grep "^power_groups:" build/signoff-own/power_groups.log; \
+	python3 scripts/ndr_spacing.py --def $(BUILD)/final.def > build/signoff-own/ndr_spacing.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-own/ndr_spacing.log; \
+	python3 scripts/hold_buffers.py $(BUILD)/final.v > build/signoff-own/hold_buffers.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-own/hold_buffers.log; \
 	for corner in TT SS; do \
 	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/final.v sta -exit scripts/vt_leakage.tcl \
 	    > build/signoff-own/vt_leakage_$$corner.log 2>&1 || status=1; \

@@ -35,6 +35,7 @@ export PLACE_SEED ?= 1
 # Clock tree and repair after it
 export CTS_BUFFER_SIZES ?= 16f 24
 export CTS_BUFFER_VT ?= L
+export CTS_LEAF_BUFFER_SIZE ?= 12f
 export CTS_CLUSTER_SIZE ?= 30
 export CTS_CLUSTER_DIAMETER ?= 40
 export SRAM_CLOCK_BUFFER_SIZES ?= 8 12f 16f 24

@@ -22,14 +22,16 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $rams] SRAM clock pins held off the tree"
 
-# Build both trees, the gated branches balanced with the free ones
+# Build both trees, the gated branches balanced with the free ones. The leaves drive about 14 fF
+# each, and a BUFx12f there takes about 10% off the clock power of a BUFx16f for some 11 ps of insertion delay.
 set clock_buffers [lmap size $::env(CTS_BUFFER_SIZES) { string cat BUFx${size}_ASAP7_75t_$::env(CTS_BUFFER_VT) }]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+set leaf_buffer BUFx$::env(CTS_LEAF_BUFFER_SIZE)_ASAP7_75t_$::env(CTS_BUFFER_VT)
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_buffer $leaf_buffer \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -balance_levels -apply_ndr half {*}$::env(CTS_TOOL_ARGS)
 
-# Report where the tree builder put the root. It centres the root on the sinks, about 18 um south of the
-# middle of the core; moving it to the middle lengthened the wire from the clock port and cost some
+# Leave the root where the tree builder centres it on the sinks, within 20 um of the middle of the
+# core. Moving it to the middle lengthened the wire from the clock port, and cost a trial tree some
 # 4 ps of insertion delay.
 set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 lassign [$root getLocation] x y
@@ -144,6 +146,33 @@ foreach ram $rams {
   set_dont_touch [get_nets [$net getName]]
   incr index
 }
+
+# Route the whole trunk of both trees at double spacing, with the rule that the tree builder gives
+# its upper levels. Trunk nets are long and each carries the edge of a whole branch, so coupling on
+# them would move many registers at once. Leaf nets keep the default rule, because they are short
+# and reach the register pins through the crowded lower layers.
+set trunk_rule [$block findNonDefaultRule CTS_NDR_0]
+if {$trunk_rule eq "NULL"} {
+  error "cts: the tree builder made no non-default rule"
+}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+  set loads 0
+  set clock_cells 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set clock_cells 0
+    }
+  }
+  if {$loads > 0 && $clock_cells} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
+puts "cts: $trunk_nets more trunk nets at double spacing"
 
 # Time the whole tree: propagated clocks and port budgets from the mean arrival
 read_constraints $::env(SDC_FILE)

@@ -31,7 +31,7 @@ puts "power_groups: input activity 0.1 a cycle, propagated through the logic"
 
 # Split the power by group
 sta::redirect_string_begin
-report_power -format json
+report_power -format json -digits 6
 set power [json::json2dict [sta::redirect_string_end]]
 set total [dict get $power Total total]
 if {![string is double -strict $total] || $total <= 0} {
