@@ -87,3 +87,47 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The staged low half is data and keeps its value through a core reset.
      - `test=port_reset` (reset between the halves, word read back)
+
+Clock tree redesign for release 1.1
+-----------------------------------
+
+The changed clock plan (a tree of ``clk`` without SLVT cells, with the SRAM clock pins balanced in
+it, then leakage recovery) was reviewed against the requirements, the plan and the release 1.0
+design by a reviewer who had no part in it. Its figures come from the kit's Liberty, the SRAM's
+typical-only view and the release 1.0 build. Runs 013 to 015 are recorded in
+``runs/013-clock-tree.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - An SRAM arrival chosen from its setup and hold windows breaks the skew budget. At FF an RVT scan flop clocked at the mean gives the SRAM write inputs about 41 ps against 50 ps of hold and 8 ps of uncertainty, so the windows call for the SRAMs some 27 ps early. The clock tree script counted the SRAM pins in the skew, and with the registers spreading 12 to 15 ps the skew would pass 34 ps against 25 ps.
+     - serious
+     - The SRAM clock pins have their own stated offset (30 ps ahead of the registers' mean at SS, within 10 ps). The skew of ``clk`` is measured over the registers, and the SRAM pins are reported apart.
+     - ``scripts/clock_tree.tcl`` on the routed and the recovered design (run 015), hold at the SRAM inputs at FF in sign-off
+   * - 17
+     - One SRAM clock pin (about 25 fF) loads a leaf like some 50 scan flop clock pins (0.46 fF each). A leaf of one SRAM and 29 registers carries 38 fF against 14 fF, so that leaf and its registers arrive about 11 ps late at SS.
+     - serious
+     - Each SRAM has a leaf driver of its own, sized for its load and matched in delay, on a branch one level above the registers' leaves.
+     - ``scripts/clock_tree.tcl``: SRAM offsets and the registers' skew (run 015)
+   * - 18
+     - Clock cells in the leakage recovery are unchecked. An LVT leaf buffer swapped to RVT moves some 30 sinks by 9 to 12 ps at SS and 4 to 5 ps at FF while the data-path guards still pass, and swapping every level takes the insertion delay from about 216 ps to about 270 ps.
+     - serious
+     - Cells that drive clock nets stay out of the swaps.
+     - ``scripts/clock_tree.tcl`` after recovery, sign-off of the recovered design (run 015)
+   * - 19
+     - RVT buffers miss the insertion budget. They are about 1.55 times slower than SLVT at SS, so the five-level tree would reach about 270 ps against 250 ps. LVT is about 1.2 times slower and leaks about a tenth of SLVT at TT.
+     - minor
+     - The tree is built of LVT buffers, and RVT is not used in it.
+     - ``scripts/clock_tree.tcl``: insertion delay (run 015)
+   * - 20
+     - Arrivals were compared on mixed bases. Release 1.0 set an SRAM's late arrival with the sign-off's driver (207.5 ps) against a register mean with a sharp edge (148.8 ps). On one basis the SRAM was about 19 ps late, not 59 ps, and a mixed basis in the integration notes would move the SDC's clock pin budgets by some 26 ps.
+     - minor
+     - Every arrival is given on one stated basis: the corner, late or early, and a sharp edge or the sign-off's driver at the clock port.
+     - integration notes, the clock tree script's report (run 015)

@@ -145,49 +145,87 @@ deck asks for more cut spacing on V6 and V8. The stacks from M5 to M8 also have 
 of cuts, because the deck allows M6 no wider than 0.64 um across its direction, and a stack that
 filled the 1.6 um of the M8 strap gave M6 pads of 1.54 um. Each SRAM brings VDD and VSS as
 horizontal M4 stripes across its whole width, and the M5 straps that cross it are joined to them.
-The grid below M8 stops at the keep-out. Signals route on M2 to M7 (M1 for pin access), clocks on M4
+The grid below M8 stops at the keep-out. Signals route on M2 to M7 (M1 for pin access), the clock trunk on M4
 to M7, and M8 and M9 carry power alone.
 
 Clock
 -----
 
-One tree serves each clock. The ``clk`` pin is at the middle of the south edge, and its root
-buffer stands at the middle of the core, where the flow moves it after the tree is built. The
-SRAMs' clock pins join the register tree rather than a macro tree of their own, so that the SRAMs
-are clocked with the flops that feed them: the flow takes them off the clock net before the tree is
-built and connects each to the leaf net of the nearest register on the same free-running net
-afterwards. The ten clock gates are instantiated in the RTL, and the tree builder balances the
-gated branches with the free ones. The ``reg_clk`` tree serves the 88 flops of the bridge and its
-reset synchronizer.
+One tree serves each clock. The ``clk`` pin is at the middle of the south edge, and the tree
+builder centres the root buffer on the sinks, within 20 um of the middle of the core. Moving it to
+the middle lengthened the wire from the clock pin and cost a trial tree some 4 ps of insertion
+delay, so the flow leaves it where the tree builder puts it. The ten clock gates are instantiated in the RTL, and the tree builder
+balances the gated branches with the free ones. The ``reg_clk`` tree serves the 88 flops of the
+bridge and its reset synchronizer.
 
-The tree is built of SLVT buffers (``BUFx12f``, ``BUFx16f`` and ``BUFx24``), with clusters of up to
-30 sinks within 40 um and its wires estimated on M5, where it is routed. A skew limit of 20 ps keeps
-the tree builder from spending skew on timing. The budget is 250 ps of insertion delay and 25 ps of
-skew at the slow corner, measured by ``scripts/clock_tree.tcl`` on the routed design.
+Both trees are built of LVT buffers, ``BUFx16f`` and ``BUFx24`` on the trunk and ``BUFx12f`` at the
+leaves, with clusters of up to 30 sinks within 40 um and their wires estimated on M5. SLVT would leak
+about ten times as much, and RVT, about 1.55 times slower than SLVT at SS, would take the five
+levels of the tree past the insertion budget. A leaf drives about 14 fF, and ``BUFx12f`` leaves take
+about 10% off the clock power of ``BUFx16f`` ones for some 11 ps of insertion delay. A skew limit of 20 ps keeps the tree builder from spending skew on timing. The trunk nets,
+which drive only clock buffers and gates, are routed on M4 to M7 at double spacing, so that
+coupling on a long trunk wire cannot move a whole branch. The leaf nets keep the default rule and
+reach the register pins from M2.
 
-.. list-table:: Clock tree of ``clk`` at the slow corner, routed and extracted
+The SRAM clock pins are sinks of the register tree, not of a macro tree of their own. The flow takes
+them off the clock net while the tree is built, and then gives each SRAM a leaf driver of its own.
+That driver hangs on a third-level net of the free-running tree, one level above the registers'
+leaves, so that it stands in for the last stage of the tree. An SRAM clock pin loads a leaf as much
+as some 50 scan flops, so its driver is sized and placed for it: the flow tries the nearest
+third-level nets, each with an LVT ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` at three
+places between the tap and the pin, and keeps the one whose estimated arrival comes nearest the aim.
+
+The SRAMs are clocked 30 ps ahead of the registers' mean arrival at SS, within 10 ps. Their view is
+typical only, with 50 ps of setup and 50 ps of hold on every input, derated by 10%. The write data,
+address and enables come from the coefficient loader's RVT scan flops, whose clock-to-output at FF
+leaves those inputs short of the hold window when the SRAM is clocked with them, so each would need
+hold buffers. An SRAM clocked earlier moves its hold window back by the offset. The read data goes
+to the shadow tap registers with several hundred picoseconds of setup slack at SS, which the
+offset adds to, and the write inputs keep more than 200 ps of setup slack at SS. Within
+the tolerance of 20 to 40 ps the write inputs need few hold buffers (19 in run 015, against 143
+with the SRAMs clocked some 16 ps after the registers in release 1.0) and no setup path through an
+SRAM comes near its limit. At FF the offset shrinks with the
+buffers' delay, to about half of its SS value.
+
+The budget is 250 ps of insertion delay and 25 ps of skew over the registers at SS, with 20 ps as
+the aim so that a later ECO has room, and 30 ps for the port registers against the mean.
+``scripts/clock_tree.tcl`` measures them on the routed design, reports the SRAM pins apart from the
+registers, and finds every cell that drives a clock net, none of which may be SLVT. Every arrival
+it gives is a late arrival of the rising edge at SS on extracted wires, with the 5% late derate and
+the sign-off's driver (``BUFx4_ASAP7_75t_R``) at the clock port.
+
+.. list-table:: Clock tree of ``clk`` at SS, routed and extracted (run 015)
    :header-rows: 1
 
    * - Quantity
      - Value
      - Budget
-   * - Sinks (registers and SRAMs)
-     - 10,965
-     - 
-   * - Insertion delay, latest sink
-     - 207.5 ps
+   * - Registers
+     - 10,961
+     -
+   * - Insertion delay, latest register
+     - 239.2 ps
      - 250 ps
-   * - Skew
-     - 24.8 ps
-     - 25 ps
-   * - Port registers, furthest from the mean arrival
-     - 3.7 ps
+   * - Skew over the registers
+     - 13.8 ps
+     - 25 ps (aim 20 ps)
+   * - SRAM clock pins against the registers' mean
+     - -27.5 to -33.3 ps
+     - -30 ps, within 10 ps
+   * - Port registers, furthest from the mean
+     - 5.4 ps
      - 30 ps
+   * - Cells that drive clock nets
+     - 473 LVT buffers, 10 RVT clock gates
+     - no SLVT
 
-The latest sink is the SRAM of ``loader.g_memory[0]`` in the north-west corner. The registers
-near it are mostly tap banks behind their clock gates, so the nearest free-running register, whose
-leaf it shares, stands 25 um away, and the skew comes close to its budget. Arrivals are late ones,
-with the 5% derate.
+.. image:: clock_tree.png
+   :width: 700
+
+The picture (``make clock-picture``) draws the tree of ``clk`` over the floorplan from the routed
+DEF. The trunk runs from the clock pin through the root to the leaf drivers, darker and thicker
+the nearer it is to the root, the clock gates are diamonds, each leaf cluster has its registers in
+one colour, and the four SRAM drivers and clock pins are magenta.
 
 Routing
 -------
