@@ -43,70 +43,144 @@ violation is new, the whole round goes back.
      - 5 ps
      - the same as the hold margin of the routed repair; the flow and sign-off agreed within 0.1 ps
 
-Cells that drive a clock net (the clock buffers, all SLVT, and the clock gates) keep their
-threshold. The skew of ``clk`` is 24.8 ps against its budget of 25 ps, and a slower buffer on one
-branch would move it past that. Flops are swapped like any other cell. The clock tree check reads the
-same arrivals after the swaps as before them.
+Cells that drive a clock net (the LVT clock buffers, the SRAMs' own leaf drivers and the RVT clock
+gates) keep their threshold. An LVT leaf swapped to RVT would move some 30 registers by about
+10 ps at SS and 5 ps at FF while the data paths behind them still passed the guards, and a swapped
+trunk cell would move a whole branch and the insertion delay. Flops are swapped like any other
+cell. The clock tree check reads the same arrivals after the swaps as before them.
 
 Results
 -------
 
-.. list-table:: Vt mix and leakage before and after recovery (``scripts/vt_leakage.tcl``)
+Release 1.1 rebuilt the clock tree from LVT buffers (``runs/013-clock-tree.rst``), and its recovery
+ran with the same rules and guards as release 1.0's. The figures below are from run 015, with
+release 1.0's (run 011) beside them.
+
+.. list-table:: Vt mix and leakage before and after recovery (``scripts/vt_leakage.tcl``, timer's basis)
    :header-rows: 1
 
    * - Figure
      - Before
      - After
+     - Release 1.0, before and after
      - Target
    * - RVT cells
-     - 72.4%
-     - 88.7%
+     - 74.8%
+     - 87.5%
+     - 72.4%, 88.7%
      - at least 30%
    * - LVT cells
-     - 18.5%
-     - 7.4%
+     - 19.4%
+     - 10.2%
+     - 18.5%, 7.4%
      -
    * - SLVT cells
-     - 9.1%
-     - 3.9%
+     - 5.8%
+     - 2.3%
+     - 9.1%, 3.9%
      - at most 35%
-   * - Leakage at TT
-     - 0.582 mW
+   * - Leakage at TT, whole block
      - 0.558 mW
+     - 0.541 mW
+     - 0.582 mW, 0.558 mW
      -
-   * - Leakage at SS
-     - 0.994 mW
-     - 0.830 mW
+   * - Leakage at SS, whole block
+     - 0.850 mW
+     - 0.738 mW
+     - 0.994 mW, 0.830 mW
      -
 
-Of the 54,094 cells, 9,780 changed threshold: 6,941 from LVT to RVT, 1,870 from SLVT to RVT and
-969 from SLVT to LVT. The four SRAMs leak 0.516 mW, from their typical-only model, at both corners,
-so the whole block's leakage falls little. The standard cells alone leak 66.8 uW before and 41.9 uW
-after at TT (37% less), and 0.478 mW before and 0.314 mW after at SS (34% less). Of the 41.9 uW
-left at TT, the SLVT clock tree leaks 19.3 uW and the SLVT cells on the critical paths 13.0 uW.
-The SRAM figures are estimates.
+Of the 54,393 cells, 7,437 changed threshold: 5,558 from LVT to RVT, 1,337 from SLVT to RVT and
+542 from SLVT to LVT. The four SRAMs leak 0.516 mW, from their typical-only model, at both corners,
+so the whole block's leakage falls little, and the SRAM figures are estimates. The standard cells
+alone leak 42.0 uW before and 25.1 uW after at TT, and 334 uW before and 222 uW after at SS. That is
+40% and 30% below the 41.9 uW and 315 uW that release 1.0's recovered cells leaked, of which the
+SLVT clock tree leaked 19.3 uW at TT. The LVT tree leaks 2.1 uW.
 
-.. list-table:: Sign-off of the base and the recovered design (runs/010 and runs/011)
+Leakage figures and their basis
+-------------------------------
+
+The leakage in these tables is the timer's, from ``report_power`` with its default activity, and it
+is not the leakage that the Liberty gives for the cells. No ASAP7 cell has a
+``cell_leakage_power``. Each lists its leakage by state instead, and the conditions of those states
+name the output as well as the inputs. ``BUFx12f_ASAP7_75t_SL``, for example, leaks 82.0 nW with A
+and Y high and 81.4 nW with both low, and its state-independent group gives their mean of 81.7 nW.
+The timer weighs each state by the product of the duties of the pins in its condition and takes the
+output as independent of the inputs, so the states of a buffer or an inverter cover only half of
+the time. It ignores the state-independent group and the VSS groups, which are zero. You will
+therefore see half of the Liberty's figure for every buffer and inverter, about 0.6 of it for a
+NAND2 at TT, and the full figure for a scan flop, whose states cover every value of its output.
+``scripts/leakage_basis.tcl`` works such cells from the Liberty, fails if the timer leaves that rule,
+and sums a netlist's clock tree and standard cells on both bases.
+
+.. list-table:: Leakage of the standard cells on both bases (``scripts/leakage_basis.tcl``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, before and after (timer)
+     - Release 1.1, before and after (timer)
+     - Release 1.0, before and after (Liberty)
+     - Release 1.1, before and after (Liberty)
+   * - Standard cells at TT
+     - 66.8 uW, 41.9 uW
+     - 42.0 uW, 25.1 uW
+     - 118.3 uW, 73.2 uW
+     - 67.6 uW, 37.6 uW
+   * - Standard cells at SS
+     - 478 uW, 315 uW
+     - 334 uW, 222 uW
+     - 829 uW, 528 uW
+     - 534 uW, 333 uW
+   * - Clock tree at TT
+     - 19.3 uW
+     - 2.1 uW
+     - 37.4 uW
+     - 4.1 uW
+   * - Clock tree at SS
+     - 120 uW
+     - 20.8 uW
+     - 226 uW
+     - 39.0 uW
+
+Release 1.1's recovered standard cells leak 40% less than release 1.0's at TT and 30% less at SS on
+the timer's basis, and 49% and 37% less on the Liberty's. Judge a swap on either basis, but do not
+mix them. Release 1.0's documents gave 0.314 mW at SS, from the difference of two rounded totals,
+where the sum is 0.315 mW. The power check of sign-off uses the same timer with the activity of the
+simulated workload, so its ``leakage_power_mw`` and the goal in ``signoff/duc_recovered.toml`` are
+on the timer's basis too. With the workload's duties, a buffer on a running clock still counts about
+half, and one on a branch that is gated off most of the time counts nearly in full.
+
+.. list-table:: Sign-off of the base and the recovered design (run 015, release 1.0 from runs 010 and 011)
    :header-rows: 1
 
    * - Figure
      - Base
      - Recovered
+     - Release 1.0, base and recovered
    * - Setup slack, func at SS
-     - +22.2 ps
-     - +14.8 ps
+     - +28.4 ps
+     - +14.0 ps
+     - +22.2 ps, +14.8 ps
    * - Hold slack, func at SS
-     - +27.2 ps
-     - +27.1 ps
+     - +23.5 ps
+     - +22.9 ps
+     - +27.2 ps, +27.1 ps
    * - Hold slack, func at FF
-     - +9.6 ps
-     - +9.6 ps
-   * - Clock skew of ``clk`` at SS
-     - 24.8 ps
-     - 24.8 ps
+     - +9.9 ps
+     - +9.9 ps
+     - +9.6 ps, +9.6 ps
+   * - Power, simulated workload at TT
+     - 57.06 mW
+     - 56.74 mW
+     - 57.49 mW, 57.04 mW
+   * - Clock power, the same
+     - 6.77 mW
+     - 6.77 mW
+     - 7.19 mW, 7.19 mW
    * - Leakage at TT, sign-off's power check
-     - 0.587 mW
      - 0.560 mW
+     - 0.541 mW
+     - 0.587 mW, 0.560 mW
 
 Sign-off configuration
 ----------------------
@@ -116,5 +190,5 @@ design is held to the same limits, and names its own files: the recovered DEF an
 synthesized netlist of the base design. Its ``[frozen]`` table compares the recovered DEF with
 ``build/flow/final.def`` and allows only changes of cell size or threshold. Every cell must keep
 its place, and the pins, the outline and the wires and vias on M1 to M9 must stay as they are. A
-goal holds the leakage at TT, as the power check computes it, under 0.575 mW, which is 2% below the
-base design's 0.587 mW.
+goal holds the leakage at TT, as the power check computes it, to at most 0.550 mW, below the
+0.560 mW of release 1.0's recovered design.
