@@ -6,7 +6,7 @@ This page is for the owner of the top level that places the four `duc` blocks of
 Hand-off views
 --------------
 
-The views come from the recovered layout, which is signed off as `duc_recovered`. `make views` writes them into build/views/. The abstract, the two timing models and the constraints of release 1.0 are committed under views/, and the sign-off check `rebuilt` holds each of them to the one that `make views` has just written. GDS, netlist and parasitics are not committed, and `make views` builds them.
+The views come from the recovered layout, which is signed off as `duc_recovered`. `make views` writes them into build/views/. The abstract, the two timing models and the constraints of release 1.1 are committed under views/, and the sign-off check `rebuilt` holds each of them to the one that `make views` has just written. GDS, netlist and parasitics are not committed, and `make views` builds them.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,9 @@ Reading the views at a top level
 
 `make signoff` runs scripts/check_views.py after the recovered design's sign-off. It reads the technology LEF, the abstract and one timing model into a top level (`duc_top`) that instantiates the block and brings every port out under its own name, applies `duc.sdc`, and takes the worst setup and hold slack of each port to each clock. It does the same on the flat routed netlist with its parasitics, one corner a session, and compares the two. It also holds the abstract to the floorplan: its size equals the die, every port is a pin on its planned edge and layer, VDD and VSS are pins on M9, M1 to M7 are obstructed, and M1 to M5 are open over the keep-out. With `--self-test` it moves one pin from M4 to M6 and lengthens one setup arc by 40 ps, and each of those must fail. CI runs the abstract part on the committed `duc.lef` against the placed floorplan.
 
-The tolerance is 2 ps on each port check. Both sides read the same constraints, so a difference in slack is a difference in the setup or hold requirement of an input, or in the clock to output of an output. The model looks its arcs up in tables of input slew and output load, which the flat timing computes at the exact load, so interpolation between the table's load points (2.3, 5.8 and 46 fF around the 5 fF load) gives differences of a few tenths of a picosecond. 2 ps is four times the worst one seen and 0.2% of the core period. The reset bounds ignore the clock latency, but the model's arcs already contain it, so for `rst_n` and `reg_rst_n` the script adds the early clock arrival at the capturing register to the flat slack before it compares.
+The tolerance is 2 ps on each port check. Both sides read the same constraints, so a difference in slack is a difference in the setup or hold requirement of an input, or in the clock to output of an output. The model looks its arcs up in tables of input slew and output load, which the flat timing computes at the exact load, so interpolation between the table's load points (2.3, 5.8 and 46 fF around the 5 fF load) gives differences of a few tenths of a picosecond. 2 ps is four times the worst one seen (0.48 ps in release 1.0, 0.38 ps in release 1.1) and 0.2% of the core period. The reset bounds ignore the clock latency, but the model's arcs already contain it, so for `rst_n` and `reg_rst_n` the script adds the early clock arrival at the capturing register to the flat slack before it compares.
 
-.. list-table:: Worst difference of each kind of port check, model minus flat block (run 012)
+.. list-table:: Worst difference of each kind of port check, model minus flat block (run 015)
    :header-rows: 1
 
    * - Corner
@@ -48,59 +48,59 @@ The tolerance is 2 ps on each port check. Both sides read the same constraints, 
    * - SS
      - input setup
      - 134
-     - `reg_rst_n`
-     - 506.27
-     - 506.26
-     - -0.01
+     - `band_b_i[4]`
+     - 266.65
+     - 266.66
+     - 0.01
    * - SS
      - input hold
      - 132
      - `scan_in[9]`
-     - 23.24
-     - 23.24
+     - 14.22
+     - 14.22
      - 0.00
    * - SS
      - output setup
      - 179
      - `scan_out[16]`
-     - 2892.33
-     - 2891.85
-     - -0.48
+     - 2900.84
+     - 2900.46
+     - -0.38
    * - SS
      - output hold
      - 179
-     - `scan_out[7]`
-     - 157.27
-     - 157.04
-     - -0.23
+     - `scan_out[6]`
+     - 166.76
+     - 166.51
+     - -0.25
    * - FF
      - input setup
      - 134
-     - `reg_we`
-     - 3096.45
-     - 3096.44
+     - `reg_wdata[22]`
+     - 3098.19
+     - 3098.18
      - -0.01
    * - FF
      - input hold
      - 132
      - `scan_in[9]`
-     - 22.90
-     - 22.90
+     - 28.40
+     - 28.40
      - 0.00
    * - FF
      - output setup
      - 179
-     - `dac_data[104]`
-     - 389.17
-     - 388.85
-     - -0.32
+     - `dac_valid`
+     - 316.15
+     - 315.87
+     - -0.28
    * - FF
      - output hold
      - 179
-     - `scan_out[0]`
-     - 76.73
-     - 76.58
-     - -0.15
+     - `dac_data[19]`
+     - 44.26
+     - 44.10
+     - -0.16
 
 Edges and keep-out
 ------------------
@@ -114,12 +114,16 @@ Supplies and IR drop
 
 Signals inside the block use M1 to M7, so the top may route over the block only on M8 and M9, between the block's straps. VDD and VSS are vertical M9 straps, 1.6 um wide at a pitch of 10.8 um, and are the block's supply pins. Horizontal M8 straps of the same width and pitch lie under them and are obstructions in the abstract. Connect the top's grid to every M9 strap.
 
-Static IR drop inside the block is 0.82% of the supply at the typical corner with its straps fed ideally (run 012, before and after recovery). The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps have 1.18% of the supply to spend.
+Static IR drop inside the block is 0.75% of the supply at the typical corner with its straps fed ideally (run 015, before and after recovery). The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps have 1.25% of the supply to spend.
 
 Clocks and resets
 -----------------
 
-.. list-table:: Mean clock arrival at the registers (release run 012)
+Every arrival in this section is the mean over the registers of the midpoint between the early and
+the late arrival of the rising edge, with the 5% derates, which is how the port budgets count, and
+it names its corner and whether a sharp edge or the sign-off's BUFx4 drives the clock pin.
+
+.. list-table:: Mean clock arrival at the registers (release run 016)
    :header-rows: 1
 
    * - Clock
@@ -127,18 +131,28 @@ Clocks and resets
      - FF, sharp edge at the pin
      - SS, BUFx4 driving the pin
      - FF, BUFx4 driving the pin
+     - Release 1.0, SS and FF, sharp edge
    * - `clk`
-     - 148.8 ps
-     - 101.1 ps
-     - 175.3 ps
-     - 112.0 ps
+     - 184.4 ps
+     - 118.1 ps
+     - 219.3 ps
+     - 131.5 ps
+     - 148.8 ps, 101.1 ps
    * - `reg_clk`
-     - 42.0 ps
-     - 28.9 ps
-     - 53.4 ps
-     - 34.0 ps
+     - 48.7 ps
+     - 31.2 ps
+     - 60.7 ps
+     - 36.5 ps
+     - 42.0 ps, 28.9 ps
 
-The first two columns are the insertion delay that the timing models hold, and the last two are those of the block's sign-off, whose ports are driven by a BUFx4. The latest clock pin of `clk` is an SRAM's, at 207.5 ps at SS. The input and DAC registers are clocked within 4 ps of the mean. The register port clock `reg_clk` is asynchronous to `clk`. Give each `duc` instance's clock pins the same arrival in the top's tree, since the DAC buses of the four blocks meet at the converter interface.
+The first two columns are the insertion delay that the timing models hold, and the next two are
+those of the block's sign-off, whose ports are driven by a BUFx4. The tree of `clk` is now built of
+LVT buffers, so it is 35.6 ps later at SS and 17.0 ps later at FF than in release 1.0: balance the
+top's tree to these figures, not to release 1.0's. The input and DAC registers are clocked within
+6 ps of the mean. The four SRAMs are clocked about 30 ps ahead of the registers at SS and about
+17 ps ahead at FF, inside the block, and the models already hold that. The register port clock
+`reg_clk` is asynchronous to `clk`. Give each `duc` instance's clock pins the same arrival in the
+top's tree, since the DAC buses of the four blocks meet at the converter interface.
 
 Port budgets count from the mean arrival, as the neighbouring blocks' do. `duc.sdc` counts them from the clock pins instead, so that they apply to the timing models: each setup budget moves by the SS mean arrival and each hold budget by the FF one.
 
@@ -152,19 +166,19 @@ Port budgets count from the mean arrival, as the neighbouring blocks' do. `duc.s
    * - `band_*`, `frame_strobe`, `scan_in[15:0]`
      - `clk`
      - input 400 ps, 0 ps
-     - input 548.8 ps, 101.1 ps
+     - input 584.4 ps, 118.1 ps
    * - `dac_*`, `scan_out[15:0]`
      - `clk`
      - output 445 ps, 0 ps
-     - output 296.2 ps, -101.1 ps
+     - output 260.6 ps, -118.1 ps
    * - `reg_req`, `reg_we`, `reg_addr`, `reg_wdata`, `scan_in[16]`
      - `reg_clk`
      - input 3300 ps, 0 ps
-     - input 3342.0 ps, 28.9 ps
+     - input 3348.7 ps, 31.2 ps
    * - `reg_ack`, `reg_rdata`, `scan_out[16]`
      - `reg_clk`
      - output 3300 ps, 0 ps
-     - output 3258.0 ps, -28.9 ps
+     - output 3251.3 ps, -31.2 ps
    * - `rst_n`, `reg_rst_n`
      - none
      - 600 ps into the reset synchronizers, no hold
