@@ -61,3 +61,7 @@ An empty field was not measured at that stage.
    * - 012
      - ``012-release.rst``: the release run of version 1.0 from a fresh clone, its worst paths, and
        four further DRC draws
+   * - 013 to 015
+     - ``013-clock-tree.rst``: the clock tree without SLVT, each SRAM on its own leaf driver 30 ps
+       ahead of the registers, BUFx12f leaves and a double-spaced trunk, and the sign-off of both
+       configurations
