@@ -86,7 +86,7 @@ release 1.0's (run 011) beside them.
      -
    * - Leakage at SS, whole block
      - 0.850 mW
-     - 0.738 mW
+     - 0.737 mW
      - 0.994 mW, 0.830 mW
      -
 

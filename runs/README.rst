@@ -65,3 +65,6 @@ An empty field was not measured at that stage.
      - ``013-clock-tree.rst``: the clock tree without SLVT, each SRAM on its own leaf driver 30 ps
        ahead of the registers, BUFx12f leaves and a double-spaced trunk, and the sign-off of both
        configurations
+   * - 016
+     - ``016-release.rst``: the release run of version 1.1 from a fresh clone, its worst paths, and
+       eight further DRC draws

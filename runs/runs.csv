@@ -14,3 +14,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 013,2026-12-21,8a2dfcf,route,24.0,0.0,28.7,0,0,11800,
 014,2026-12-21,882cd2a,signoff,21.1,0.0,19.8,0,0,11798,54282
 015,2026-12-21,5fa7b8b,signoff,28.4,0.0,23.5,0,0,11789,54393
+016,2026-12-21,3ce7325,signoff,14.0,0.0,22.9,0,0,11789,54393
