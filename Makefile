@@ -17,7 +17,7 @@ KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 STAMP := python3 scripts/stamp.py
 FLOW_ENV := CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_WEST_GAP MACRO_HALO \
   KEEPOUT_SIZE TAP_DISTANCE RAIL_PITCH M5_STRAP_WIDTH M5_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SCAN_CORE_CHAINS PLACE_DENSITY PLACE_SEED
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SCAN_CORE_CHAINS PLACE_DENSITY PLACE_SEED SPARE_PITCH
 LATE_ENV := $(FLOW_ENV) CTS_BUFFER_SIZES CTS_BUFFER_VT CTS_LEAF_BUFFER_SIZE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS \
   SRAM_CLOCK_BUFFER_SIZES SRAM_CLOCK_OFFSET SRAM_TAP_REACH SRAM_TAP_DEPTH SRAM_STAGE_ESTIMATE SRAM_WIRE_ESTIMATE \
   SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_HOOK
@@ -30,6 +30,7 @@ export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
 .PHONY: all synth floorplan scan place timing check-floorplan check-floorplan-faults check-routed-faults \
   equiv early ci ci-flow cts global-route route final picture signoff signoff-base recover signoff-recovered views \
+  eco-source eco-synth eco signoff-eco spare-picture \
   commit-views clean-flow clock-picture
 
 all: place
@@ -53,13 +54,16 @@ scan: floorplan
 	  --inputs $(BUILD)/floorplan.stamp flow/kit.tcl flow/scan_swap.tcl --env $(FLOW_ENV) \
 	  --values "$(LAYOUT_VERSION)" --outputs $(BUILD)/scan.odb -- $(LAYOUT) flow/scan_swap.tcl
 
-# Global placement, scan stitch by location, detailed placement
+# Global placement, spare cells, scan stitch by location, detailed placement
 place: scan
 	@$(STAMP) $(BUILD)/global_place.stamp --log $(BUILD)/global_place.log \
 	  --inputs $(BUILD)/scan_swap.stamp flow/kit.tcl flow/global_place.tcl constraints/func.sdc --env $(FLOW_ENV) \
 	  --values "$(LAYOUT_VERSION)" --outputs $(BUILD)/global.odb -- $(LAYOUT) flow/global_place.tcl
+	@$(STAMP) $(BUILD)/spare_cells.stamp --log $(BUILD)/spare_cells.log \
+	  --inputs $(BUILD)/global_place.stamp flow/kit.tcl flow/spare_cells.tcl --env $(FLOW_ENV) \
+	  --values "$(LAYOUT_VERSION)" --outputs $(BUILD)/spares.odb -- $(LAYOUT) flow/spare_cells.tcl
 	@$(STAMP) $(BUILD)/scan_stitch.stamp --log $(BUILD)/scan_stitch.log \
-	  --inputs $(BUILD)/global_place.stamp flow/kit.tcl flow/scan_stitch.tcl --env $(FLOW_ENV) \
+	  --inputs $(BUILD)/spare_cells.stamp flow/kit.tcl flow/scan_stitch.tcl --env $(FLOW_ENV) \
 	  --values "$(LAYOUT_VERSION)" --outputs $(BUILD)/stitched.odb -- $(LAYOUT) flow/scan_stitch.tcl
 	@$(STAMP) $(BUILD)/detail_place.stamp --log $(BUILD)/detail_place.log \
 	  --inputs $(BUILD)/scan_stitch.stamp flow/kit.tcl flow/detail_place.tcl constraints/func.sdc --env $(FLOW_ENV) \
@@ -145,7 +149,7 @@ clock-picture: final
 
 # Sign-off of the routed base design and of its leakage recovery; RELEASE=1 applies the release bars
 RELEASE_FLAG := $(if $(filter 1,$(RELEASE)),--release)
-signoff: signoff-base signoff-recovered
+signoff: signoff-base signoff-recovered signoff-eco
 
 # Sign-off of the routed design, then the project's own checks on it
 signoff-base: final
@@ -155,19 +159,21 @@ signoff-base: final
 	  > build/signoff-own/floorplan.log 2>&1 || status=1; \
 	grep "FAIL\|passed" build/signoff-own/floorplan.log; \
 	for corner in SS FF; do \
-	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/final.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/clock_tree.tcl \
+	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/final.v DESIGN_SPEF=$(BUILD)/final.spef $(LAYOUT) scripts/clock_tree.tcl \
 	    > build/signoff-own/clock_tree_$$corner.log 2>&1 || status=1; \
 	  grep "^clock_tree:" build/signoff-own/clock_tree_$$corner.log; \
 	done; \
-	DESIGN_NETLIST=$(BUILD)/final.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/power_groups.tcl \
+	DESIGN_NETLIST=$(BUILD)/final.v DESIGN_SPEF=$(BUILD)/final.spef $(LAYOUT) scripts/power_groups.tcl \
 	  > build/signoff-own/power_groups.log 2>&1 || status=1; \
 	grep "^power_groups:" build/signoff-own/power_groups.log; \
 	python3 scripts/ndr_spacing.py --def $(BUILD)/final.def > build/signoff-own/ndr_spacing.log 2>&1 || status=1; \
 	tail -n 1 build/signoff-own/ndr_spacing.log; \
 	python3 scripts/hold_buffers.py $(BUILD)/final.v > build/signoff-own/hold_buffers.log 2>&1 || status=1; \
 	tail -n 1 build/signoff-own/hold_buffers.log; \
+	python3 scripts/spare_cells.py --def $(BUILD)/final.def > build/signoff-own/spare_cells.log 2>&1 || status=1; \
+	tail -n 2 build/signoff-own/spare_cells.log; \
 	for corner in TT SS; do \
-	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/final.v sta -exit scripts/vt_leakage.tcl \
+	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/final.v $(LAYOUT) scripts/vt_leakage.tcl \
 	    > build/signoff-own/vt_leakage_$$corner.log 2>&1 || status=1; \
 	  grep "^vt_leakage:" build/signoff-own/vt_leakage_$$corner.log; \
 	done; \
@@ -190,59 +196,135 @@ recover: final
 
 # Sign-off of the recovered design, then the project's own checks on it. The clock tree check reads
 # the final parasitics, since the recovery changes no wire.
-signoff-recovered: views
+signoff-recovered: recover
 	@mkdir -p build/signoff-own-recovered
 	signoff run -j $(THREADS) $(RELEASE_FLAG) signoff/duc_recovered.toml; status=$$?; \
-	LAYOUT_COMMAND="$(LAYOUT)" python3 scripts/check_views.py --table build/signoff-own-recovered/views.csv \
-	  > build/signoff-own-recovered/views.log 2>&1 || status=1; \
-	grep "FAIL\|check_views: PASS" build/signoff-own-recovered/views.log; \
-	LAYOUT_COMMAND="$(LAYOUT)" python3 scripts/check_views.py --self-test \
-	  > build/signoff-own-recovered/views_faults.log 2>&1 || status=1; \
-	grep "self-test" build/signoff-own-recovered/views_faults.log; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/recovered.def --config flow/config.mk --routed \
 	  > build/signoff-own-recovered/floorplan.log 2>&1 || status=1; \
 	grep "FAIL\|passed" build/signoff-own-recovered/floorplan.log; \
 	for corner in SS FF; do \
-	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/recovered.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/clock_tree.tcl \
+	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/recovered.v DESIGN_SPEF=$(BUILD)/final.spef $(LAYOUT) scripts/clock_tree.tcl \
 	    > build/signoff-own-recovered/clock_tree_$$corner.log 2>&1 || status=1; \
 	  grep "^clock_tree:" build/signoff-own-recovered/clock_tree_$$corner.log; \
 	done; \
-	DESIGN_NETLIST=$(BUILD)/recovered.v DESIGN_SPEF=$(BUILD)/final.spef sta -exit scripts/power_groups.tcl \
+	DESIGN_NETLIST=$(BUILD)/recovered.v DESIGN_SPEF=$(BUILD)/final.spef $(LAYOUT) scripts/power_groups.tcl \
 	  > build/signoff-own-recovered/power_groups.log 2>&1 || status=1; \
 	grep "^power_groups:" build/signoff-own-recovered/power_groups.log; \
 	for corner in TT SS; do \
 	  for stage in final recovered; do \
-	    CORNER=$$corner DESIGN_NETLIST=$(BUILD)/$$stage.v sta -exit scripts/vt_leakage.tcl \
+	    CORNER=$$corner DESIGN_NETLIST=$(BUILD)/$$stage.v $(LAYOUT) scripts/vt_leakage.tcl \
 	      > build/signoff-own-recovered/vt_leakage_$${stage}_$$corner.log 2>&1 || status=1; \
 	    grep "^vt_leakage:" build/signoff-own-recovered/vt_leakage_$${stage}_$$corner.log; \
 	  done; \
 	done; \
+	python3 scripts/spare_cells.py --def $(BUILD)/recovered.def > build/signoff-own-recovered/spare_cells.log 2>&1 || status=1; \
+	tail -n 2 build/signoff-own-recovered/spare_cells.log; \
 	tools/scan_check.sh $(BUILD)/recovered.v $(BUILD)/recovered.def > build/signoff-own-recovered/scan.log 2>&1 || status=1; \
 	tail -n 1 build/signoff-own-recovered/scan.log; \
 	exit $$status
 
-# Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints.
-# Each model is written from constraints without the driving cells, which would count into every arc.
+# Functional ECO. The patch in eco/ is applied to a copy of the sources, whose synthesis is the reference.
+ECO := build/eco
+ECO_SOURCE := $(ECO)/src
+ECO_PATCH := eco/dac_format.patch
+ECO_RTL = $$(python3 -c "import json; print(' '.join(json.load(open('$(ECO)/design.json'))['files']))")
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
+	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SOURCE) --out $(ECO)/design.json
+
+eco-synth: eco-source
+	@mkdir -p $(ECO)/synth
+	@$(STAMP) $(ECO)/synth.stamp --log $(ECO)/synth.log \
+	  --inputs tools/tools.mk tools/synth.tcl constraints/func.sdc $(ECO_PATCH) $(ECO_RTL) --values "$(SYNTH_VERSION)" \
+	  --outputs $(ECO)/synth/$(TOP).v -- $(SYNTHESIZE) $(CURDIR)/$(ECO)/synth $(SDC_FILE) $(TOP) $(ECO_RTL)
+
+# Metal-only change on the recovered base: rewire spare cells, route the changed nets with every other net
+# held, splice their wires back, then write the database, netlist, parasitics and GDS
+eco: recover eco-synth
+	@$(STAMP) $(ECO)/eco_edit.stamp --log $(ECO)/eco_edit.log \
+	  --inputs $(BUILD)/recover.stamp flow/kit.tcl flow/eco.tcl --values "$(LAYOUT_VERSION)" \
+	  --outputs $(ECO)/eco_edit.def $(ECO)/eco_nets.txt \
+	  -- env ECO_DIR=$(CURDIR)/$(ECO) $(LAYOUT) flow/eco.tcl
+	@$(STAMP) $(ECO)/eco_route.stamp --log $(ECO)/eco_route.log \
+	  --inputs $(ECO)/eco_edit.stamp flow/kit.tcl flow/eco_route.tcl flow/global_route.tcl --env $(LATE_ENV) \
+	  --values "$(LAYOUT_VERSION)" --outputs $(ECO)/eco_routed.def \
+	  -- env ECO_DEF=$(CURDIR)/$(ECO)/eco_edit.def ECO_NETS=$(CURDIR)/$(ECO)/eco_nets.txt \
+	  ECO_ROUTED_DEF=$(CURDIR)/$(ECO)/eco_routed.def $(LAYOUT) flow/eco_route.tcl
+	@$(STAMP) $(ECO)/eco_splice.stamp --log $(ECO)/eco_splice.log \
+	  --inputs $(ECO)/eco_route.stamp scripts/eco_splice.py --outputs $(ECO)/eco_spliced.def \
+	  -- python3 scripts/eco_splice.py --edited $(ECO)/eco_edit.def --routed $(ECO)/eco_routed.def \
+	  --nets $(ECO)/eco_nets.txt --out $(ECO)/eco_spliced.def
+	@$(STAMP) $(BUILD)/eco_final.stamp --log $(BUILD)/eco_final.log \
+	  --inputs $(ECO)/eco_splice.stamp flow/kit.tcl flow/eco_final.tcl constraints/func.sdc --values "$(LAYOUT_VERSION)" \
+	  --outputs $(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.v $(BUILD)/eco.spef \
+	  -- env ECO_DEF=$(CURDIR)/$(ECO)/eco_spliced.def $(LAYOUT) flow/eco_final.tcl
+	@$(STAMP) $(BUILD)/merge_gds_eco.stamp --log $(BUILD)/merge_gds_eco.log \
+	  --inputs $(BUILD)/eco_final.stamp flow/merge_gds.py $(KIT_LYT) --values "$(KLAYOUT_VERSION)" \
+	  --outputs $(BUILD)/eco.gds -- klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/eco.def \
+	  -rd lyt=$(KIT_LYT) -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd out=$(BUILD)/eco.gds
+
+# Sign-off of the ECO'd design, then the project's own checks on it
+signoff-eco: views
+	@mkdir -p build/signoff-own-eco
+	signoff run -j $(THREADS) $(RELEASE_FLAG) signoff/duc_eco.toml; status=$$?; \
+	LAYOUT_COMMAND="$(LAYOUT)" python3 scripts/check_views.py --table build/signoff-own-eco/views.csv \
+	  > build/signoff-own-eco/views.log 2>&1 || status=1; \
+	grep "FAIL\|check_views: PASS" build/signoff-own-eco/views.log; \
+	LAYOUT_COMMAND="$(LAYOUT)" python3 scripts/check_views.py --self-test \
+	  > build/signoff-own-eco/views_faults.log 2>&1 || status=1; \
+	grep "self-test" build/signoff-own-eco/views_faults.log; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/eco.def --config flow/config.mk --routed \
+	  > build/signoff-own-eco/floorplan.log 2>&1 || status=1; \
+	grep "FAIL\|passed" build/signoff-own-eco/floorplan.log; \
+	python3 scripts/spare_cells.py --def $(BUILD)/eco.def --eco > build/signoff-own-eco/spare_cells.log 2>&1 || status=1; \
+	tail -n 2 build/signoff-own-eco/spare_cells.log; \
+	for corner in SS FF; do \
+	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/eco.v DESIGN_SPEF=$(BUILD)/eco.spef $(LAYOUT) scripts/clock_tree.tcl \
+	    > build/signoff-own-eco/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep "^clock_tree:" build/signoff-own-eco/clock_tree_$$corner.log; \
+	done; \
+	DESIGN_NETLIST=$(BUILD)/eco.v DESIGN_SPEF=$(BUILD)/eco.spef $(LAYOUT) scripts/power_groups.tcl \
+	  > build/signoff-own-eco/power_groups.log 2>&1 || status=1; \
+	grep "^power_groups:" build/signoff-own-eco/power_groups.log; \
+	for corner in TT SS; do \
+	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/eco.v $(LAYOUT) scripts/vt_leakage.tcl \
+	    > build/signoff-own-eco/vt_leakage_$$corner.log 2>&1 || status=1; \
+	  grep "^vt_leakage:" build/signoff-own-eco/vt_leakage_$$corner.log; \
+	done; \
+	tools/scan_check.sh $(BUILD)/eco.v $(BUILD)/eco.def > build/signoff-own-eco/scan.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-own-eco/scan.log; \
+	exit $$status
+
+# Spare cells over the floorplan, with those that the ECO used, from the ECO'd DEF
+spare-picture: eco
+	python3 scripts/spare_cells.py --def $(BUILD)/eco.def --eco --picture doc/spare_cells.png --title eco.def
+
+# Hand-off views of the ECO'd design: GDS, abstract, a timing model for each corner, netlist, parasitics
+# and constraints. Each model is written from constraints without the driving cells, which would count
+# into every arc.
 VIEWS := build/views
 HANDOFF := python3 scripts/handoff_views.py
-views: recover
+views: eco
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/duc_views.sdc
 	@for corner in slow fast; do \
 	  suffix=$$(echo $$corner | sed 's/slow/ss/;s/fast/ff/'); \
 	  $(STAMP) $(VIEWS)/views_$$corner.stamp --log $(VIEWS)/views_$$corner.log \
-	    --inputs $(BUILD)/recover.stamp flow/kit.tcl flow/views.tcl $(VIEWS)/duc_views.sdc \
+	    --inputs $(BUILD)/eco_final.stamp flow/kit.tcl flow/views.tcl $(VIEWS)/duc_views.sdc \
 	    --values "$(LAYOUT_VERSION)" $$corner --outputs $(VIEWS)/written_$$suffix.lib $(VIEWS)/arrival_$$suffix.txt \
-	    -- env VIEW_SOURCE=recovered VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) $(LAYOUT) flow/views.tcl || exit 1; \
+	    -- env VIEW_SOURCE=eco VIEW_PARASITICS=eco.spef VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) $(LAYOUT) flow/views.tcl || exit 1; \
 	done
 	$(HANDOFF) lib $(VIEWS)/written_ss.lib $(VIEWS)/duc_ss.lib --corner SS
 	$(HANDOFF) lib $(VIEWS)/written_ff.lib $(VIEWS)/duc_ff.lib --corner FF
-	$(HANDOFF) lef $(VIEWS)/written.lef $(VIEWS)/duc.lef --def $(BUILD)/recovered.def --keepout $(KEEPOUT_SIZE)
+	$(HANDOFF) lef $(VIEWS)/written.lef $(VIEWS)/duc.lef --def $(BUILD)/eco.def --keepout $(KEEPOUT_SIZE)
 	$(HANDOFF) sdc $(VIEWS)/written.sdc $(VIEWS)/duc.sdc \
 	  --slow-arrival $(VIEWS)/arrival_ss.txt --fast-arrival $(VIEWS)/arrival_ff.txt
-	cp $(BUILD)/recovered.gds $(VIEWS)/duc.gds
-	cp $(BUILD)/recovered.v $(VIEWS)/duc.v
-	cp $(BUILD)/final.spef $(VIEWS)/duc.spef
+	cp $(BUILD)/eco.gds $(VIEWS)/duc.gds
+	cp $(BUILD)/eco.v $(VIEWS)/duc.v
+	cp $(BUILD)/eco.spef $(VIEWS)/duc.spef
 	@ls $(VIEWS)
 
 # Copy the released abstract, models and constraints into views/

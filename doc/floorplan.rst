@@ -249,6 +249,67 @@ near the scan pins. The ``reg_clk`` flops form chain 16. No chain ends on the fi
 synchronizer. The scan flop has only an inverted output, so every chain inverts at each flop.
 ``scan_en`` gets a buffer tree in the repair after placement.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late functional change can be made by a metal-only ECO.
+They are placed after global placement, in clusters on a grid of 7 columns and 5 rows over the core
+(pitch 25.34 x 23.65 um, ``SPARE_PITCH`` of 26 um), so that every point of the standard-cell area lies
+within half a diagonal, 17.3 um, of a grid point. A cluster that would overlap an SRAM's halo or the
+keep-out is moved to the nearest free place within half a pitch, and two points under the SRAM pairs
+have none and are dropped. The detailed placer then legalizes the design around the clusters. The
+block has 33 clusters of 17 cells, 561 cells in all (1.05% of the cells, 73.6 um2), and the farthest
+register lies 17.1 um from a cluster's centre.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Name (``spare_C_R_``)
+     - Cell
+     - Count
+     - Use
+   * - ``flop_0``, ``flop_1``
+     - ``SDFHx1``
+     - 2
+     - a register or a synchronizer stage
+   * - ``inv_small``, ``inv_large``
+     - ``INVx1``, ``INVx3``
+     - 2
+     - inversion, a load of a few gates or a long wire
+   * - ``buf_small``, ``buf_large``
+     - ``BUFx2``, ``BUFx4``
+     - 2
+     - delay for hold, drive for a long net
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 4
+     - gating and decoding
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1``, ``XNOR2x1``
+     - 2
+     - inversion by a control bit, parity
+   * - ``ao22``, ``aoi22``, ``oai22``
+     - ``AO22x1``, ``AOI22x1``, ``OAI22x1``
+     - 3
+     - a two-way multiplexer (the kit has no ``MUX2``), and-or logic
+   * - ``tie_0``, ``tie_1``
+     - ``TIELOx1``
+     - 2
+     - hold the inputs low, about 15 each
+
+Every spare cell is RVT. A late change seldom lies on a critical path, and the ECO can't change a
+threshold afterwards, so low leakage is worth more than speed. Inputs are tied low through the two tie
+cells, so no input floats, and outputs are left open. The logic cells, the ties and their nets are
+marked do-not-touch, so that repair neither removes nor resizes them. The two flops are left free for
+the tree builder, which clocks them from the nearest leaf of ``clk`` like any register. Their data
+input is tied, their scan enable is ``scan_en``, and they are stitched into the chains with the other
+flops, so they are tested and the chains stay balanced. An ECO then rewires only a flop's data input
+and output. A script finds the spares by name (``spare_<column>_<row>_<kind>``), and
+``scripts/spare_cells.py`` checks the clusters, the ties and each register's distance to a cluster.
+``make spare-picture`` draws ``doc/spare_cells.png`` from the placed design.
+
+.. image:: spare_cells.png
+
 Timing budget
 -------------
 

@@ -32,6 +32,9 @@ export SCAN_ENABLE_FANOUT ?= 64
 export PLACE_DENSITY ?= 0.62
 export PLACE_SEED ?= 1
 
+# Spare cells, a cluster on a grid of this pitch in um
+export SPARE_PITCH ?= 26
+
 # Clock tree and repair after it
 export CTS_BUFFER_SIZES ?= 16f 24
 export CTS_BUFFER_VT ?= L

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 set out_dir $::env(BUILD_DIR)
-read_db $out_dir/global.odb
+read_db $out_dir/spares.odb
 
 set block [ord::get_db_block]
 

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/kit.tcl
 set out_dir $::env(BUILD_DIR)
 set view_dir $::env(VIEW_DIR)
 read_db $out_dir/$::env(VIEW_SOURCE).odb
-read_spef $out_dir/final.spef
+read_spef $out_dir/$::env(VIEW_PARASITICS)
 set ::clock_tree_built 1
 read_constraints $view_dir/duc_views.sdc
 puts "views: $corners corner"

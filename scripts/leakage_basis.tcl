@@ -1,6 +1,10 @@
 # Mallorca-DUC leakage basis
 
-package require json
+# Borrow the package path of tclsh when the timer starts without one
+if {[catch {package require json}]} {
+  lappend auto_path {*}[exec tclsh << {puts $auto_path}]
+  package require json
+}
 
 proc fail {message} {
   puts "leakage_basis: FAIL, $message"

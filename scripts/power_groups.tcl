@@ -1,6 +1,10 @@
 # Mallorca-DUC power by group
 
-package require json
+# Borrow the package path of tclsh when the timer starts without one
+if {[catch {package require json}]} {
+  lappend auto_path {*}[exec tclsh << {puts $auto_path}]
+  package require json
+}
 
 foreach name {DESIGN_NETLIST DESIGN_SPEF} {
   if {![info exists ::env($name)]} {

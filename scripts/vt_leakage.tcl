@@ -1,6 +1,10 @@
 # Mallorca-DUC threshold mix and leakage
 
-package require json
+# Borrow the package path of tclsh when the timer starts without one
+if {[catch {package require json}]} {
+  lappend auto_path {*}[exec tclsh << {puts $auto_path}]
+  package require json
+}
 
 set slvt_most 35.0
 set rvt_least 30.0

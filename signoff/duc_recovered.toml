@@ -94,15 +94,15 @@ mode = "func"
 figure = "leakage_power_mw"
 max = 0.550
 
-# Hand-off views, held to the ones that make views has just written
-[[rebuilt]]
-committed = "views/duc.lef"
-built = "build/views/duc.lef"
+# Release 1.1's margins and power, kept by the spare-cell base
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
 
-[[rebuilt]]
-committed = "views/duc_*.lib"
-built = "build/views/duc_*.lib"
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
 
-[[rebuilt]]
-committed = "views/duc.sdc"
-built = "build/views/duc.sdc"
+[[goal]]
+figure = "power_mw"
+max = 57.04
