@@ -1,17 +1,19 @@
 #!/bin/bash
 # Four-state reset check in the simulator
 #
-# Usage: tools/reset_check.sh [--self-test]
+# Usage: [DESIGN_JSON=FILE] tools/reset_check.sh [--self-test]
 # --self-test plants a missing reset on dac_valid in a copy of the RTL and
-# expects the check to fail on it.
+# expects the check to fail on it. DESIGN_JSON names another design
+# description, such as the patched copy's.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/reset_check
+design=${DESIGN_JSON:-design.json}
+out=$root/build/reset_check/$(basename "$(dirname "$(realpath -m "$design")")")
 mkdir -p "$out"
 cd "$root"
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 models="tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v"
 
 # Run one check on a list of sources and return the simulator's verdict
