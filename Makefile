@@ -245,9 +245,9 @@ eco-synth: eco-source
 # held, splice their wires back, then write the database, netlist, parasitics and GDS
 eco: recover eco-synth
 	@$(STAMP) $(ECO)/eco_edit.stamp --log $(ECO)/eco_edit.log \
-	  --inputs $(BUILD)/recover.stamp flow/kit.tcl flow/eco.tcl --values "$(LAYOUT_VERSION)" \
-	  --outputs $(ECO)/eco_edit.def $(ECO)/eco_nets.txt \
-	  -- env ECO_DIR=$(CURDIR)/$(ECO) $(LAYOUT) flow/eco.tcl
+	  --inputs $(BUILD)/recover.stamp flow/kit.tcl flow/eco.tcl constraints/func.sdc $(ECO)/synth/$(TOP).v \
+	  --values "$(LAYOUT_VERSION)" --outputs $(ECO)/eco_edit.def $(ECO)/eco_nets.txt $(ECO)/eco_spares.txt \
+	  -- env ECO_DIR=$(CURDIR)/$(ECO) ECO_REFERENCE=$(CURDIR)/$(ECO)/synth/$(TOP).v $(LAYOUT) flow/eco.tcl
 	@$(STAMP) $(ECO)/eco_route.stamp --log $(ECO)/eco_route.log \
 	  --inputs $(ECO)/eco_edit.stamp flow/kit.tcl flow/eco_route.tcl flow/global_route.tcl --env $(LATE_ENV) \
 	  --values "$(LAYOUT_VERSION)" --outputs $(ECO)/eco_routed.def \
@@ -279,8 +279,15 @@ signoff-eco: views
 	python3 scripts/check_floorplan.py --def $(BUILD)/eco.def --config flow/config.mk --routed \
 	  > build/signoff-own-eco/floorplan.log 2>&1 || status=1; \
 	grep "FAIL\|passed" build/signoff-own-eco/floorplan.log; \
-	python3 scripts/spare_cells.py --def $(BUILD)/eco.def --eco > build/signoff-own-eco/spare_cells.log 2>&1 || status=1; \
+	python3 scripts/spare_cells.py --def $(BUILD)/eco.def --eco --renamed $(ECO)/eco_spares.txt \
+	  > build/signoff-own-eco/spare_cells.log 2>&1 || status=1; \
 	tail -n 2 build/signoff-own-eco/spare_cells.log; \
+	for corner in SS FF; do \
+	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/eco.v DESIGN_SPEF=$(BUILD)/eco.spef ECO_SPARES=$(ECO)/eco_spares.txt \
+	    $(LAYOUT) scripts/eco_paths.tcl \
+	    > build/signoff-own-eco/eco_paths_$$corner.log 2>&1 || status=1; \
+	  grep "rewired spare cells\|eco_paths: FAIL" build/signoff-own-eco/eco_paths_$$corner.log; \
+	done; \
 	for corner in SS FF; do \
 	  CORNER=$$corner DESIGN_NETLIST=$(BUILD)/eco.v DESIGN_SPEF=$(BUILD)/eco.spef $(LAYOUT) scripts/clock_tree.tcl \
 	    > build/signoff-own-eco/clock_tree_$$corner.log 2>&1 || status=1; \
@@ -294,13 +301,20 @@ signoff-eco: views
 	    > build/signoff-own-eco/vt_leakage_$$corner.log 2>&1 || status=1; \
 	  grep "^vt_leakage:" build/signoff-own-eco/vt_leakage_$$corner.log; \
 	done; \
+	python3 scripts/ndr_spacing.py --def $(BUILD)/eco.def > build/signoff-own-eco/ndr_spacing.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-own-eco/ndr_spacing.log; \
+	python3 scripts/hold_buffers.py $(BUILD)/eco.v > build/signoff-own-eco/hold_buffers.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-own-eco/hold_buffers.log; \
 	tools/scan_check.sh $(BUILD)/eco.v $(BUILD)/eco.def > build/signoff-own-eco/scan.log 2>&1 || status=1; \
 	tail -n 1 build/signoff-own-eco/scan.log; \
+	DESIGN_JSON=$(ECO)/design.json tools/reset_check.sh > build/signoff-own-eco/reset.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-own-eco/reset.log; \
 	exit $$status
 
 # Spare cells over the floorplan, with those that the ECO used, from the ECO'd DEF
 spare-picture: eco
-	python3 scripts/spare_cells.py --def $(BUILD)/eco.def --eco --picture doc/spare_cells.png --title eco.def
+	python3 scripts/spare_cells.py --def $(BUILD)/eco.def --eco --renamed $(ECO)/eco_spares.txt \
+	  --picture doc/spare_cells.png --title eco.def
 
 # Hand-off views of the ECO'd design: GDS, abstract, a timing model for each corner, netlist, parasitics
 # and constraints. Each model is written from constraints without the driving cells, which would count

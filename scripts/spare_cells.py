@@ -21,6 +21,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path", required=True, help="placed, routed or ECO'd design")
 parser.add_argument("--reach", type=float, default=20.0, help="most distance in um from a register to a cluster")
 parser.add_argument("--eco", action="store_true", help="the design is an ECO: spare inputs may be rewired")
+parser.add_argument("--renamed", help="ECO's list of spare cells that took a register's name: spare name, new name")
 parser.add_argument("--picture", help="PNG of the clusters over the floorplan")
 parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
 parser.add_argument("--title", default="", help="database named in the legend")
@@ -48,6 +49,22 @@ except OSError as error:
 dbu = design["dbu"]
 components = design["components"]
 
+# Take back the spare names of cells that an ECO named after their registers
+renamed = {}
+if args.renamed:
+    try:
+        for line in open(args.renamed):
+            if line.strip():
+                spare, name = line.split()
+                renamed[name.replace("\\", "")] = spare
+    except (OSError, ValueError) as error:
+        sys.exit(f"spare_cells: FAIL, cannot read {args.renamed} ({error})")
+    for name, spare in renamed.items():
+        if name not in components:
+            sys.exit(f"spare_cells: FAIL, {name} (spare {spare}) is not in the design")
+        components[spare] = components.pop(name)
+    print(f"spare_cells: {len(renamed)} spare cells named after registers", flush=True)
+
 
 def center(name):
     component = components[name]
@@ -59,12 +76,12 @@ def center(name):
 
 # Find each pin's net, and each net's driver
 pin_net = {}
-for net, pins in design["nets"].items():
-    for inst, pin in pins:
-        pin_net[(inst, pin)] = net
 driver = {}
 for net, pins in design["nets"].items():
+    pins = [(renamed.get(inst, inst), pin) for inst, pin in pins]
+    design["nets"][net] = pins
     for inst, pin in pins:
+        pin_net[(inst, pin)] = net
         if inst != "PIN" and pin in OUTPUTS:
             driver[net] = (inst, pin)
 
