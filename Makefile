@@ -136,9 +136,9 @@ final: route
 	  --outputs $(BUILD)/final.gds -- klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/final.def \
 	  -rd lyt=$(KIT_LYT) -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd out=$(BUILD)/final.gds
 
-# Layout picture for the documents
-picture: final
-	klayout -zz -r scripts/layout_image.py -rd gds=$(BUILD)/final.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+# Layout picture for the documents, from the ECO'd GDS that is handed off
+picture: eco
+	klayout -zz -r scripts/layout_image.py -rd gds=$(BUILD)/eco.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
 	  -rd width=800 -rd out=doc/layout.png
 
 # Clock tree of clk over the floorplan, from the routed DEF
@@ -270,10 +270,10 @@ eco: recover eco-synth
 signoff-eco: views
 	@mkdir -p build/signoff-own-eco
 	signoff run -j $(THREADS) $(RELEASE_FLAG) signoff/duc_eco.toml; status=$$?; \
-	LAYOUT_COMMAND="$(LAYOUT)" python3 scripts/check_views.py --table build/signoff-own-eco/views.csv \
+	LAYOUT_COMMAND="$(LAYOUT)" python3 scripts/check_views.py --source eco --table build/signoff-own-eco/views.csv \
 	  > build/signoff-own-eco/views.log 2>&1 || status=1; \
 	grep "FAIL\|check_views: PASS" build/signoff-own-eco/views.log; \
-	LAYOUT_COMMAND="$(LAYOUT)" python3 scripts/check_views.py --self-test \
+	LAYOUT_COMMAND="$(LAYOUT)" python3 scripts/check_views.py --source eco --self-test \
 	  > build/signoff-own-eco/views_faults.log 2>&1 || status=1; \
 	grep "self-test" build/signoff-own-eco/views_faults.log; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/eco.def --config flow/config.mk --routed \

@@ -14,6 +14,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PLAN = [("west", "M4", r"band_.*|frame_strobe"), ("east", "M4", r"dac_.*"), ("north", "M5", r"reg_.*"),
         ("south", "M5", r"clk|rst_n|test_mode|scan_en|scan_in.*|scan_out.*")]
 CORNERS = {"slow": "ss", "fast": "ff"}
+PARASITICS = {"recovered": "final.spef", "eco": "eco.spef"}
 
 # A model's table lookup and the flat path differ by interpolation and slew rounding only
 TOLERANCE_PS = 2.0
@@ -180,7 +181,9 @@ def timing(args, folder, side, corner, lib=None):
                        VIEW_LEF=args.lef or f"{args.views}/duc.lef", VIEW_LIB=lib or f"{args.views}/duc_{suffix}.lib",
                        VIEW_SDC=f"{args.views}/duc.sdc", BLOCK_SDC=args.block_sdc,
                        TOP_NETLIST=f"{folder}/duc_top.v", PORT_TIMING=f"{folder}/{side}_{suffix}.csv",
-                       FLOW_DIR=os.path.abspath("flow"), BUILD_DIR=os.path.abspath(args.build))
+                       FLOW_DIR=os.path.abspath("flow"), BUILD_DIR=os.path.abspath(args.build),
+                       BLOCK_DB=os.path.abspath(f"{args.build}/{args.source}.odb"),
+                       BLOCK_SPEF=os.path.abspath(f"{args.build}/{PARASITICS[args.source]}"))
     command = shlex.split(args.layout) + ["scripts/port_timing.tcl"]
     run_session(command, environment, f"{folder}/{side}_{suffix}.log")
     # Keep each check's worst slack; bounds that ignore the clock latency get it back, as the model's arcs hold it
@@ -256,8 +259,10 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--block-sdc", default="constraints/func.sdc")
     parser.add_argument("--lef", help="an abstract other than the views' own")
-    parser.add_argument("--netlist", help="the routed netlist, for the ports (default: the recovered one)")
-    parser.add_argument("--def", dest="def_file", help="the layout, for the die (default: the recovered one)")
+    parser.add_argument("--source", choices=sorted(PARASITICS), default="recovered",
+                        help="the database that the views were written from, timed flat")
+    parser.add_argument("--netlist", help="the routed netlist, for the ports (default: the source's)")
+    parser.add_argument("--def", dest="def_file", help="the layout, for the die (default: the source's)")
     parser.add_argument("--abstract-only", action="store_true", help="hold the abstract to the floorplan, and time nothing")
     parser.add_argument("--self-test", action="store_true", help="see a changed arc and a moved pin fail")
     parser.add_argument("--table", help="write the worst differences as CSV")
@@ -265,9 +270,12 @@ def main():
     args.layout = os.environ.get("LAYOUT_COMMAND", "")
     folder = f"{args.views}/check"
     os.makedirs(folder, exist_ok=True)
-    netlist = args.netlist or f"{args.build}/recovered.v"
-    def_file = args.def_file or f"{args.build}/recovered.def"
-    for path in [netlist, def_file, args.lef or f"{args.views}/duc.lef"]:
+    netlist = args.netlist or f"{args.build}/{args.source}.v"
+    def_file = args.def_file or f"{args.build}/{args.source}.def"
+    paths = [netlist, def_file, args.lef or f"{args.views}/duc.lef"]
+    if not args.abstract_only:
+        paths += [f"{args.build}/{args.source}.odb", f"{args.build}/{PARASITICS[args.source]}"]
+    for path in paths:
         if not os.path.exists(path):
             sys.exit(f"check_views: missing {path}")
     config = settings(args.config)

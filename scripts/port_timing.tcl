@@ -8,8 +8,8 @@ set side $::env(PORT_SIDE)
 if {$side eq "flat"} {
   set corners [list $corner]
   source $::env(FLOW_DIR)/kit.tcl
-  read_db $::env(BUILD_DIR)/recovered.odb
-  read_spef $::env(BUILD_DIR)/final.spef
+  read_db $::env(BLOCK_DB)
+  read_spef $::env(BLOCK_SPEF)
 } else {
   # Read the abstract and the model into a top level that brings every port out
   set platform $::env(FLOW_HOME)/platforms/asap7
