@@ -17,6 +17,9 @@ if [ $# -lt 1 ] || [ $# -gt 2 ]; then
   exit 2
 fi
 start=$SECONDS
+
+# Keep each netlist's run apart, so that checks of several designs can run side by side
+out=$out/$(basename "$1" .v)
 mkdir -p "$out"
 
 # Copy the inputs, which the flow may rewrite
