@@ -131,3 +131,43 @@ typical-only view and the release 1.0 build. Runs 013 to 015 are recorded in
      - minor
      - Every arrival is given on one stated basis: the corner, late or early, and a sharp edge or the sign-off's driver at the clock port.
      - integration notes, the clock tree script's report (run 015)
+
+Spare cells and the DAC format change for release 1.2
+-----------------------------------------------------
+
+The plan for release 1.2 (spare cells in the base layers, and ``DAC_FORMAT`` by a metal-only ECO on
+them) was reviewed in the same way before the work began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A core reset alone sends an offset-binary converter to negative full scale. With the format bit cleared by the core reset, every word is 0x0000 through the reset and the 192-cycle mute, and with the band enables also cleared, ``dac_valid`` then rises on 0x0000 samples until the host writes ``CONTROL`` again and a strobe passes.
+     - serious
+     - ``DAC_FORMAT`` and the format in effect survive a core reset alone and a port reset alone, and are cleared only while both resets are asserted, the port reset reaching the core through a two-flop synchronizer. The integration notes ask for both resets to overlap at power-up, and for the converter's output to be enabled only after the format has taken effect.
+     - ``test=dac_format``: a core reset alone in offset binary and a port reset alone, each with a ``CONTROL`` read in the first cycle after, and both resets together
+   * - 22
+     - Changing ``rtl/`` in place breaks the base. ``duc`` and ``duc_recovered`` compare the base netlist with ``rtl/``, so with the new bit there the base fails ``rtl`` (three ``CONTROL`` flops against four) and ``bench`` (the new case expects 0x8000 words).
+     - serious
+     - The frozen RTL and flow scripts stay as they are. The RTL, model and test change is ``eco/dac_format.patch``, which ``make eco-source`` applies to a copy under the build folder, and ``duc_eco`` points at the copy.
+     - ``make signoff`` at the release commit, where ``duc``, ``duc_recovered`` and ``duc_eco`` all pass (run 019)
+   * - 23
+     - The recovered base leaves the ECO almost no slack. Release 1.1's recovered design has +14.0 ps of setup at SS and +9.9 ps of hold at FF against the ECO's +10 and +5 ps, the router moves neighbouring nets and trunks during an ECO, and a miss can't be mended by a threshold swap, which changes the base layers.
+     - serious
+     - Every net that the change does not touch is held as special wiring while the changed nets route. The nets that the change taps are chosen where their setup slack is largest, and none on a critical path is loaded (run 018). The base needed no larger guard.
+     - ``duc_eco`` sign-off margins, the clock tree script on the ECO'd layout (runs 018, 019)
+   * - 24
+     - Spare scan flops off the chains fail the scan and floorplan checks, which require every scan flop on a chain and reached by ``scan_en``, and two new flops stitched into one chain by the ECO break the chains' balance, which allows them to differ by two flops at most.
+     - medium
+     - The spare flops are stitched into the chains in the base, with scan enable on ``scan_en``, clock on the nearest free-running leaf and data tied. The ECO rewires only their data input and output.
+     - The scan check and the floorplan check on the base and on the ECO'd layout (runs 017, 018)
+   * - 25
+     - The code of a muted cycle at a format change was unstated. With the format loaded one edge after the update point, the bus carries one muted cycle of 0x0000 after a realigning strobe that sets offset binary.
+     - minor
+     - The specification states the cycle at which the bus changes code, and the model follows it.
+     - ``test=dac_format``, bit-exact against the model around aligned and realigning strobes

@@ -68,14 +68,16 @@ Ports
 Band inputs and DAC bus
 -----------------------
 
-Band samples are 16-bit two's complement I and Q, sampled at the rising edge of `clk` at which their valid is high. Each band takes one sample in every slot of four cycles. `frame_strobe` is high for one cycle, the cycle before slot phase 0. The core logic leaves reset at the fifth rising edge of `clk` after `rst_n` rises, and that edge samples slot phase 0 of the first slot. The DAC bus is muted (zero, `dac_valid` low) for 192 cycles after a reset or a realign, and carries four complex samples in every other cycle. The latencies from the slot boundary to the DAC bus are given in the specification's slot timing.
+Band samples are 16-bit two's complement I and Q, sampled at the rising edge of `clk` at which their valid is high. Each band takes one sample in every slot of four cycles. `frame_strobe` is high for one cycle, the cycle before slot phase 0. The core logic leaves reset at the fifth rising edge of `clk` after `rst_n` rises, and that edge samples slot phase 0 of the first slot. The DAC bus is muted (the zero code of the DAC format, `dac_valid` low) for 192 cycles after a reset or a realign, and carries four complex samples in every other cycle. Each 16-bit word is two's complement, or offset binary (bit 15 inverted) when `DAC_FORMAT` is set, so a muted word is 0x0000 or 0x8000. The latencies from the slot boundary to the DAC bus are given in the specification's slot timing, and the cycle at which a new format reaches the bus in the specification's DAC format.
 
 Register port
 -------------
 
 The register port is a request and acknowledge port on `reg_clk`. The host raises `reg_req` with `reg_addr`, `reg_we` and `reg_wdata` and holds all four until `reg_ack` is high. `reg_ack` is high for exactly one cycle and carries `reg_rdata` in that cycle. The host then lowers `reg_req` for at least one cycle before the next request. After a register port reset the host must also lower `reg_req` before it raises a new request, because the bridge takes a request only after it has seen `reg_req` low. `reg_rdata` is zero outside the acknowledge cycle, and on the acknowledge of a write it carries no defined value. Addresses are byte addresses of 32-bit registers, and bits 1:0 of `reg_addr` are ignored. Unmapped reads return zero, unmapped writes are ignored, and both are acknowledged.
 
-At power-up, keep `rst_n` asserted until `reg_rst_n` has been asserted for at least four `reg_clk` cycles. The core side of the handshake is not reset, so a request level left over from power-up in the bridge would otherwise be performed as an access that no host made.
+At power-up, keep `rst_n` asserted until `reg_rst_n` has been asserted for at least four `reg_clk` cycles. The core side of the handshake is not reset, so a request level left over from power-up in the bridge would otherwise be performed as an access that no host made. The same order clears `DAC_FORMAT`, which needs both resets asserted together for at least two `reg_clk` cycles (see the specification's clocks, resets and crossings).
+
+With an offset-binary converter, keep its output disabled until the format has taken effect, because until then a muted bus carries 0x0000, the converter's negative full scale. Write `CONTROL` with `DAC_FORMAT` set, wait for its `reg_ack`, and enable the converter's output after the next frame strobe. The bus carries offset binary from cycle `U + 1` of that strobe. A later reset of either domain alone keeps the format.
 
 A request crosses to the core through two synchronizer flops, is performed there, and is acknowledged through two more in the `reg_clk` domain. An access therefore takes about four `reg_clk` cycles and a few core cycles.
 
@@ -101,7 +103,7 @@ Register map
      - `CONTROL`
      - read, write
      - 0
-     - bit 0 band A enable, bit 1 band B enable, bit 2 NCO resync
+     - see below
    * - 0x0008
      - `STATUS`
      - read, write one to clear bits 7:0
@@ -165,7 +167,36 @@ Register map
      - `ACTIVE_SET`
      - index of the set in the active taps
 
-`CONTROL` bits 1:0 take effect at the next frame strobe. Bit 2 and the NCO words take effect only through an update, when `SET_INDEX` is written (see the specification's updates).
+.. list-table:: CONTROL
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+     - Cleared by
+     - Takes effect
+   * - 0, 1
+     - band A enable, band B enable
+     - the band's path runs and enters the sum
+     - core reset
+     - at the next frame strobe
+   * - 2
+     - NCO resync
+     - the next update clears both phase accumulators
+     - core reset
+     - through an update
+   * - 3
+     - `DAC_FORMAT`
+     - 0 two's complement, 1 offset binary on `dac_data`
+     - both resets together
+     - at the next frame strobe
+   * - 31:4
+     - none
+     - read as zero, writes ignored
+     -
+     -
+
+Bit 3 exists from release 1.2, and earlier releases read it as zero. The NCO words, like bit 2, take effect only through an update, when `SET_INDEX` is written (see the specification's updates). A core reset alone clears bits 2:0 and keeps bit 3.
 
 Coefficient window
 ------------------
@@ -194,13 +225,21 @@ Order rules
      - Nothing is swapped. The update waits for a later strobe.
    * - NCO words written after `SET_INDEX`
      - They wait for the next `SET_INDEX` write.
-   * - `CONTROL` band enables written twice between strobes
-     - The last value takes effect at the strobe.
+   * - `CONTROL` written twice between strobes
+     - The last value of the band enables and of `DAC_FORMAT` takes effect at the strobe.
+   * - `CONTROL` write performed at the update edge `U` of a strobe
+     - The band enables and the format in effect keep their old values at this strobe and take the new ones at the next strobe. A write performed at edge `U - 1` or earlier takes effect at this strobe.
+   * - `DAC_FORMAT` changed before a strobe that realigns
+     - The first muted cycle (`U`) carries the zero code of the old format, and the rest of the mute that of the new one.
+   * - `CONTROL` write during a core reset
+     - The write is performed once, in the first cycle after the reset. Until then `CONTROL` holds zero in bits 2:0 and its earlier `DAC_FORMAT`.
    * - Core reset during an access
      - An access performed before the reset completes with its own data and is not performed again. A request not yet performed waits for the end of the reset and is then performed once.
    * - Core reset between the two halves of a window write
      - The staged low half is kept, so the high-half write after the reset writes the full word.
    * - Register port reset during an access
      - The access may or may not have been performed. The bridge acknowledges nothing in reset and starts the next request only after the core's acknowledge has fallen.
+   * - Core reset and register port reset at once
+     - `DAC_FORMAT` and the format in effect are cleared if both pins are asserted together for at least two `reg_clk` cycles, and a shorter overlap may or may not clear them. Either reset alone keeps them.
    * - A write and a status event on one flag in one cycle
      - The event wins, so the flag stays set.

@@ -24,7 +24,9 @@ Using the model
    samples = unpack_dac(data)
    status = duc.status[300]
 
-Each entry of `pins` holds the values sampled at one rising edge, starting at edge 0, in this order: `rst_n`, `band_a_valid`, `band_a_i`, `band_a_q`, `band_b_valid`, `band_b_i`, `band_b_q`, `frame_strobe`. Band samples can be given as signed values or as 16-bit patterns. The list must begin with `rst_n` low, because the design is unknown until its first reset.
+Each entry of `pins` holds the values sampled at one rising edge, starting at edge 0, in this order: `rst_n`, `band_a_valid`, `band_a_i`, `band_a_q`, `band_b_valid`, `band_b_i`, `band_b_q`, `frame_strobe` and the port reset. Band samples can be given as signed values or as 16-bit patterns. The list must begin with `rst_n` low, because the design is unknown until its first reset.
+
+The port reset is `reg_rst`, the register port's reset behind its own synchronizer and pipeline, as the first flop of its synchronizer into the core samples it at that edge. Give 1 while the port is in reset, 0 otherwise, and `None` where it is unknown, which is before the first port reset at power-up. An entry of eight values counts as 0. `dac_data` is unknown until an edge at which the core is in reset and the synchronized port reset is high, so a list without an overlap of the two resets gives no `dac_data` at all.
 
 Give register writes in cycle order, before you call `run`. The cycle of a write is the cycle from which the register holds the new value, which is edge `j + 2` of the interface's verification timing. A write in a cycle in which the core is in reset is an error.
 
@@ -34,9 +36,15 @@ Give register writes in cycle order, before you call `run`. The cycle of a write
    * - Result
      - Meaning
    * - `run(pins)`
-     - one `(dac_valid, dac_data)` pair for each cycle, as held in the cycle that begins at that edge, and `(None, None)` before the first reset
+     - one `(dac_valid, dac_data)` pair for each cycle, as held in the cycle that begins at that edge, `(None, None)` before the first reset, and `dac_data` as `None` while the DAC format is unknown
    * - `status`
      - the `STATUS` word held in each cycle, `None` before the first reset
+   * - `dac_format`
+     - `CONTROL` bit 3 as held in each cycle, `None` while unknown
+   * - `offset_binary`
+     - the DAC format in effect in each cycle (1 for offset binary), `None` while unknown
+   * - `format_clear`
+     - 1 for each edge that clears both, 0 for one that does not, `None` where that is unknown
    * - `boundaries`
      - the slot boundaries `B(n)`, with `n = 0` for the first slot after the latest reset
    * - `core`
@@ -91,9 +99,20 @@ Sticky flags are visible in `STATUS` from the cycle of their event. A write of o
 
 A clamp counts only if the DAC bus is live in its cycle. A clamp in a band's own stages (its FIR output, its halfband 1 lanes, halfband 2 and its rotator) counts only while the band's sum mask is on.
 
+DAC format
+----------
+
+The model in model/ is the frozen base's, which has no `DAC_FORMAT`. Release 1.2's model, with the port reset pin, the two registers and the results above, is model/duc_model.py in the copy that `make eco-source` patches (Mallorca-DUC verification, Running the testbench).
+
+`DAC_FORMAT` takes bit 3 of a `CONTROL` write from the cycle in which the write is performed. The format in effect is loaded at every update point `U` with `DAC_FORMAT` as held in cycle `U - 1`, so a write performed at `U` waits for the next strobe. The DAC register applies the format held before each edge, after the mute, so the bus changes code at `U + 1`. At a realigning strobe the bus is therefore muted in the old zero code at `U` and in the new one from `U + 1`.
+
+Both registers are cleared at every edge at which the core is in reset and the port reset, sampled two edges earlier, is high. No other event clears them. They power up unknown. In the power-up that the generator writes for every run, the first clearing edge is 17, so `dac_data` is known from cycle 18.
+
 Where the model differs from the RTL
 ------------------------------------
 
 The model keeps the datapath as delay lines of samples and zeroes them at reset, while the RTL flushes its datapath under the mute. A disabled band keeps running in the model, and its sum mask hides it. The two therefore agree on every live cycle and may differ on muted ones. After a realign, the slot that was cut short maps some samples to the same cycle, and the later sample is the one driven. Those cycles are muted.
 
 The SRAMs and the staged half-word are not reset in the design, and the model starts them at zero.
+
+The model takes the port reset as already sampled by the first synchronizer flop, so it has no notion of a flop that resolves late. The testbench places no `reg_clk` edge on a `clk` edge, so in simulation the synchronizer always samples a settled level.

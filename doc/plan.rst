@@ -62,14 +62,14 @@ Rates are in complex samples per core clock cycle, per band unless stated.
      - `dac_output`
      - 4
      - 4
-     - DAC register and mute
+     - DAC register, mute and DAC format
 
 `COMPOSITE_TAPS` sizes the block. It sets the length of both composite halfbands (19, 23, 27 or 31) and changes no rate. Its value is chosen from the cell count of the first synthesis and is recorded in runs/.
 
 Number formats
 --------------
 
-Every bus between units carries 16-bit two's complement I and Q. Each unit computes at full precision and requantizes its output once, unless stated otherwise. A requantization by a right shift of `s` bits rounds half to even and then saturates to 16 bits:
+Every bus between units carries 16-bit two's complement I and Q, and so does the DAC bus unless offset binary is selected (see DAC format). Each unit computes at full precision and requantizes its output once, unless stated otherwise. A requantization by a right shift of `s` bits rounds half to even and then saturates to 16 bits:
 
 #. Take `q = floor(v / 2^s)` and the remainder `r = v - q * 2^s`.
 #. Add one to `q` if `r > 2^(s-1)`, or if `r = 2^(s-1)` and `q` is odd.
@@ -157,7 +157,7 @@ The 16 micro-rotations take two to a pipeline stage. The rotator's defined requa
 Band sum and DAC bus
 --------------------
 
-The band sum adds the rotated bands part by part and saturates to 16 bits with no shift. A band contributes zero while its sum mask is off (see Band enables). Composite halfbands 3 and 4 follow. In `dac_data`, sample k of a cycle (k = 0 first in time) has I in bits 32k + 15 to 32k and Q in bits 32k + 31 to 32k + 16. `dac_valid` is high and `dac_data` carries samples in every cycle in which the DAC bus is not muted. A muted bus is zero with `dac_valid` low.
+The band sum adds the rotated bands part by part and saturates to 16 bits with no shift. A band contributes zero while its sum mask is off (see Band enables). Composite halfbands 3 and 4 follow. In `dac_data`, sample k of a cycle (k = 0 first in time) has I in bits 32k + 15 to 32k and Q in bits 32k + 31 to 32k + 16. `dac_valid` is high and `dac_data` carries samples in every cycle in which the DAC bus is not muted. A muted bus carries the zero code of the DAC format with `dac_valid` low.
 
 Slot timing
 -----------
@@ -196,7 +196,7 @@ The slot's four rotator samples `s[4n+k]` enter the rotators in cycle `B(n) + NC
 Frame strobe
 ------------
 
-`frame_strobe` is SYSREF-aligned and marks the cycle before slot phase 0. A strobe sampled in a cycle of phase 3 finds the counter aligned and leaves the counter and the DAC bus unchanged. A strobe sampled in any other phase ends the slot early, restarts the counter at phase 0 in the next cycle, mutes the DAC bus for `FILL_CYCLES` cycles from that cycle and sets the sticky realign flag. The slot that was cut short still hands its holding registers to the FIR at the restart.
+`frame_strobe` is SYSREF-aligned and marks the cycle before slot phase 0. A strobe sampled in a cycle of phase 3 finds the counter aligned, leaves the counter unchanged and does not mute the DAC bus. A strobe sampled in any other phase ends the slot early, restarts the counter at phase 0 in the next cycle, mutes the DAC bus for `FILL_CYCLES` cycles from that cycle and sets the sticky realign flag. The slot that was cut short still hands its holding registers to the FIR at the restart.
 
 Every strobe, aligned or not, is an update point: the cycle after it is `U`, the first cycle of a slot.
 
@@ -215,6 +215,20 @@ Band enables
 ------------
 
 The control register's band enable bits take effect at the next update point `U`, whether or not an update is armed, so that every channel of the transceiver switches on the same frame. A disabled band ignores its valids (and records no underrun or overrun), contributes zero to the band sum from `U` on, and its band path clock stops at `U`. Its FIR history and halfband 1's shared lane keep running, so the band feeds zeros into its FIR history while it is off. When a band is enabled again, its path restarts from the state that it held, and its sum mask stays off until `BAND_FILL_CYCLES` cycles after `U`, so the sum takes zero for that band until the stale samples have left the path.
+
+DAC format
+----------
+
+`CONTROL` bit 3 (`DAC_FORMAT`) selects the code on `dac_data`, for converters that take offset binary. At 0, the reset value, every 16-bit word of the bus is two's complement. At 1, every word is offset binary, which is the two's complement word with bit 15 inverted. The DAC register applies the format after the mute, so a muted bus carries the zero code of the format in effect: 0x0000 in every word for two's complement and 0x8000 for offset binary. `dac_valid` does not depend on the format.
+
+The written bit reads back from the cycle in which the write is performed, but it takes effect only at the next update point `U`, together with the band enables, so that the four channels of a transceiver change format on one frame. The format in effect is loaded at edge `U`, and the DAC register uses it from the next edge. `dac_data` is therefore in the old format up to cycle `U` and in the new format from cycle `U + 1`, two edges after the edge that samples the strobe, whether the bus is live or muted:
+
+- At an aligned strobe the bus stays live. The first samples in the new format leave in cycle `U + 1`. In steady traffic they are the four DAC samples of rotator sample `s[4n]` of the slot with `B(n) = U - 44`.
+- At a realigning strobe the mute starts in cycle `U`, the cycle in which the new format is loaded. Cycle `U` carries the zero code of the old format, cycles `U + 1` to `U + 191` carry the zero code of the new format, and the first live cycle, `U + 192`, carries samples in the new format.
+
+A `CONTROL` write performed at edge `U - 1` or earlier takes effect at that update point. A write performed at edge `U` itself comes too late for it, so the format in effect keeps its old value and the new one takes effect at the following strobe, as the band enables do. Of several writes between two strobes, the last one takes effect. A write requested during a core reset is performed in the first cycle after the reset, like every access.
+
+The bit and the format in effect describe the converter, not the state of the core, so a reset of one domain alone keeps them (see Clocks, resets and crossings). An offset-binary converter then receives its mid-scale code, not negative full scale, through a core reset and the mute that follows it.
 
 Status flags
 ------------
@@ -252,15 +266,17 @@ Clocks, resets and crossings
      - 200 ps, 8 ps
      - register port bridge
 
-The two clocks are asynchronous. The only crossing is the register port bridge, a four-phase handshake. The request level goes to the core through a two-flop synchronizer while address, write flag and write data are held stable. The acknowledge level returns the same way with read data held stable. Control and status registers live in the core domain, so no other signal crosses. Each crossing is bounded by `set_max_delay -ignore_clock_latency` with `set_false_path -hold`.
+The two clocks are asynchronous. The register port bridge, a four-phase handshake, carries every crossing but one. The request level goes to the core through a two-flop synchronizer while address, write flag and write data are held stable. The acknowledge level returns the same way with read data held stable. Control and status registers live in the core domain. The one other crossing is the register port reset, which enters a two-flop synchronizer in the core domain so that it can clear the DAC format together with the core reset. Each crossing is bounded by `set_max_delay -ignore_clock_latency` with `set_false_path -hold`.
 
 Each domain has its own reset input (`rst_n` for `clk`, `reg_rst_n` for `reg_clk`). Each is asserted asynchronously into a two-flop reset synchronizer and released through it. The synchronizer's output then passes through two plain flops, and only the second drives the synchronous resets, the blocking of accesses and the reset term of the clock gate enables. Every flop in a domain therefore sees the assertion in the same cycle. In the core domain the logic is reset at the third rising edge after `rst_n` falls and leaves reset at the fifth rising edge after `rst_n` rises, which is the first edge of slot phase 0 at which inputs are accepted. The DAC bus is muted during reset and for `FILL_CYCLES` cycles from that fifth edge. The logic behind the synchronizers is reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
 
-Only control registers and the tap banks are reset. Datapath registers flush, and the DAC bus is muted for `FILL_CYCLES` cycles after reset. A core reset alone resets the control logic, the register file, the phase accumulators and both tap banks, flushes the datapath and keeps the SRAM contents and the staged half-word. Band valids and frame strobes are ignored while it lasts.
+Only control registers and the tap banks are reset. Datapath registers flush, and the DAC bus is muted for `FILL_CYCLES` cycles after reset. A core reset alone resets the control logic, the register file, the phase accumulators and both tap banks, flushes the datapath and keeps the SRAM contents, the staged half-word, `DAC_FORMAT` and the format in effect. Band valids and frame strobes are ignored while it lasts.
 
 The core side of the register handshake is not reset with the core. Its acknowledge level follows the synchronized request and falls only after the request has fallen, which also clears it at power-up while the bridge holds the request low. No access is performed while the core is in reset, and read data changes only when an access is performed. A request that arrives during a core reset waits and completes afterwards. An access performed before a reset completes with its own data and is never performed twice.
 
-A register port reset alone clears the bridge. A request in flight may or may not have been performed. The bridge leaves reset waiting for the core's acknowledge level to fall, so that no stale acknowledge completes the next request, and it acknowledges nothing while in reset.
+A register port reset alone clears the bridge and keeps every register of the core domain. A request in flight may or may not have been performed. The bridge leaves reset waiting for the core's acknowledge level to fall, so that no stale acknowledge completes the next request, and it acknowledges nothing while in reset.
+
+`DAC_FORMAT` and the format in effect are cleared only while both resets are asserted. The port reset is passed into the core domain through a two-flop synchronizer, and both registers are cleared at every rising edge of `clk` that ends a cycle in which the core is in reset and the synchronized port reset is asserted. As after a strobe, the muted bus takes the cleared format one edge after the registers. In the `reg_clk` domain the port reset is asserted from the second rising edge after `reg_rst_n` falls. It reaches the core domain two `clk` edges later, or three when the synchronizer's first flop resolves late. After `rst_n` rises, the core stays in reset for at least three more `clk` cycles. The two reset pins must therefore be asserted together for at least two `reg_clk` cycles (13.3 ns, or 15 `clk` cycles), in whichever order they fall and rise. In `test_mode` the reset synchronizers are bypassed and the core leaves reset two edges earlier, so the overlap must be two `reg_clk` cycles and two `clk` cycles. A shorter overlap may or may not clear the format. The power-up order in the interface document meets this.
 
 Clock gating
 ------------

@@ -192,3 +192,19 @@ synthesized netlist of the base design. Its ``[frozen]`` table compares the reco
 its place, and the pins, the outline and the wires and vias on M1 to M9 must stay as they are. A
 goal holds the leakage at TT, as the power check computes it, to at most 0.550 mW, below the
 0.560 mW of release 1.0's recovered design.
+
+Goals of ``signoff/duc_recovered.toml`` also hold release 1.1's margins and power: setup at least
++10 ps at SS, hold at least +5 ps at FF and ``power_mw`` at most 57.04 mW.
+
+Release 1.2
+-----------
+
+Release 1.2's base carries 561 spare cells (doc/floorplan.rst, Spare cells), all RVT and marked
+do-not-touch, so the recovery leaves them alone. It ran with the same rules and guards. Before
+recovery the base has RVT 76.4%, LVT 18.3% and SLVT 5.4% of 54,860 cells, with 0.556 mW of leakage at
+TT and 0.839 mW at SS; after it RVT 87.7%, LVT 10.1% and SLVT 2.2%, with 0.540 mW at TT and 0.736 mW
+at SS (run 017, SRAMs included). The spare cells leak 0.08 uW at TT and 0.94 uW at SS. The
+metal-only ECO that adds ``DAC_FORMAT`` (run 018) swaps no threshold, so the ECO'd design keeps that
+mix, and its leakage reads 0.540 mW at TT and 0.735 mW at SS. A larger guard for the ECO's margins
+was not needed: the recovered base signs off with +13.9 ps of setup and +9.7 ps of hold, and the ECO
+keeps both.

@@ -1,7 +1,7 @@
 Mallorca-DUC verification
 =========================
 
-The top-level testbench, `duc_tb` in tb/duc_tb.sv, drives `duc` at its pins and checks everything that it returns. It compares the DAC bus with the reference model (Reference model) in every cycle from the first reset on: `dac_valid` always, and `dac_data` bit for bit. It also plays register accesses on `reg_clk` and checks each read, the one-cycle acknowledge and a zero `reg_rdata` outside it. The testbench was written from the specification and the interface document, without the RTL.
+The top-level testbench, `duc_tb` in tb/duc_tb.sv, drives `duc` at its pins and checks everything that it returns. It compares the DAC bus with the reference model (Reference model) in every cycle from the first reset on: `dac_valid` always, and `dac_data` bit for bit once the DAC format is known. It also plays register accesses on `reg_clk` and checks each read, the one-cycle acknowledge and a zero `reg_rdata` outside it. The testbench was written from the specification and the interface document, without the RTL.
 
 Running the testbench
 ---------------------
@@ -15,6 +15,13 @@ The second command exits with 1 if a committed file differs from what the genera
 
    signoff run signoff/duc.toml --only design,bench
 
+Release 1.2 adds `DAC_FORMAT` by a patch, not in rtl/ (Mallorca-DUC plan, DAC format). The RTL in rtl/ is the frozen base, and design.json lists its eleven runs. `make eco-source` applies eco/dac_format.patch to a copy of rtl/, model/, tests/ and design.json under build/eco/src/, where the model and the generator know the new bit, every case is written again and `test=dac_format` is the twelfth run. The copy's design description, build/eco/design.json, names each case by its path from tests/cases/ of the project's root, because the testbench opens its files there::
+
+   make eco-source
+   signoff run signoff/duc_eco.toml --only design,bench
+
+Everything below that speaks of `DAC_FORMAT`, its cycles and `test=dac_format` applies to the copy.
+
 You can also build the testbench by hand with Verilator (`--binary --timing`, top `duc_tb`, the RTL files of design.json and the testbench files) and run it from the project's root with `+test=NAME +period_ns=0.88889`. Each run prints its progress every 4,096 cycles and ends with BENCH PASS or BENCH FAIL. A mismatch is reported with `$error`, giving the cycle, the expected value and the value seen. A run stops after ten errors. The runs in design.json raise the simulator's error limit, so the last line stays the verdict. The same runs pass on the synthesized netlist with the kit's cell models, built with `--x-initial unique --x-assign unique`, from random starts (`+verilator+rand+reset+2` with several seeds) and from all ones (`+verilator+rand+reset+1`).
 
 Timing of the testbench
@@ -24,7 +31,9 @@ The half period of `clk` is `+period_ns` / 2 rounded to a whole picosecond, whic
 
 The host side of the register port changes its outputs just after a `reg_clk` edge. The generator maps each access to the core cycle at which it is performed, using the interface's verification timing. The bridge takes a request at the next `reg_clk` edge, or at the first edge after it leaves a port reset. `j` is the first `clk` edge after that, and the access is performed at `j + 2`.
 
-A reset is asserted at the third rising edge of its clock after the pin falls. It is released at the fifth rising edge after the pin rises, or at the third in test mode, where the pins bypass the two synchronizer flops. The reference model knows only the synchronized release, so the generator hands it each test mode core reset two lines shorter. An access that meets a core reset at or before `j + 2` is performed two cycles after the core leaves reset. Register reads are compared with the model's `STATUS` at `j + 1`, with any bit left out that changes between `j` and `j + 3`, and with the values of the other registers as written.
+A reset is asserted at the third rising edge of its clock after the pin falls. It is released at the fifth rising edge after the pin rises, or at the third in test mode, where the pins bypass the two synchronizer flops. The reference model knows only the synchronized release, so the generator hands it each test mode core reset two lines shorter. An access that meets a core reset at or before `j + 2` is performed two cycles after the core leaves reset. Register reads are compared with the model's `STATUS` at `j + 1`, with any bit left out that changes between `j` and `j + 3`, and with the values of the other registers as written. Bit 3 of `CONTROL` is taken from the model's `DAC_FORMAT` at `j + 1`, because a reset of either domain alone keeps it.
+
+The generator also gives the model the port reset `reg_rst` as the core's synchronizer samples it at each `clk` edge. It is high from the second `reg_clk` edge after `reg_rst_n` falls up to the edge before the port leaves reset, and unknown before the first port reset.
 
 Accesses start eight `reg_clk` cycles apart, which leaves room for the full handshake. The testbench fails a run in which an access has not been acknowledged when the next one starts.
 
@@ -99,20 +108,23 @@ Every run starts by resetting both domains, writes one or two coefficient sets t
    * - `test=test_mode`
      - The whole run with `test_mode` high and `scan_en` low, so both reset synchronizers are bypassed. A core reset alone in mid-traffic with a `CONTROL` write in its first cycle after, and a port reset alone with a `CONTROL` write in its first cycle after, performed at most four cycles before the strobe that applies it. A late release in either domain moves the DAC bus or misses that strobe.
      - 14
+   * - `test=dac_format`
+     - `DAC_FORMAT` in mid-traffic with both bands enabled. Offset binary is set and cleared at aligned strobes, written twice between strobes in each order, and written in the cycle of a strobe, which leaves the change to the following strobe. Two realigning strobes change the format, so each mute starts with one cycle in the old zero code. A core reset alone in offset binary is followed by a `CONTROL` read in its first cycle after, which must return bit 3 set, and a port reset alone by a read in its first cycle after. Both resets together, the port's reaching the core inside the core's, clear the bit, which reads back as zero. `CONTROL` is read back after every write.
+     - 21, 25
 
 Limits
 ------
 
 The register port allows one access at a time, and accesses that follow each other are performed about 35 core cycles apart at best, and 60 in these runs. A load takes `LOAD_CYCLES` (5) cycles, so no access that follows a set index write can meet its load. The first three order rules of the interface (loader and window access on one SRAM, window write during a load, set index during a load) are therefore not reached at the pins, and `test=load_race` performs its window accesses just after the load. A strobe during a load is reached, because the strobe is a pin. For the same reason no run places a strobe while an earlier update's NCO words still wait, since the next update cannot be armed within `NCO_LATENCY` (21) cycles.
 
-A run judges nothing before the first core reset has acted, and it writes every SRAM word that it loads, so its outcome does not depend on the power-up state of the flops or the memories. A flop whose asynchronous reset pin is low from time zero sees no falling edge in simulation, so the synchronizer may act one edge late, and the DAC bus is not compared at the first reset edge. At power-up the bridge's request flop is random until the port reset acts. Each run therefore holds `rst_n` low until that reset has cleared the request and the cleared level has passed the synchronizer, so that the core never performs a request that no host made. Note that the interface does not state this order of the two resets at power-up.
+A run judges nothing before the first core reset has acted, and it writes every SRAM word that it loads, so its outcome does not depend on the power-up state of the flops or the memories. `DAC_FORMAT` and the format in effect are cleared only while both resets overlap, which in every run's power-up happens first at edge 17, so `dac_data` is compared from cycle 18 on. Until then bit 15 of each word depends on the power-up state of those two registers. The release 1.1 vectors, which compare those cycles, fail on the RTL with `DAC_FORMAT` from some random starts. A flop whose asynchronous reset pin is low from time zero sees no falling edge in simulation, so the synchronizer may act one edge late, and the DAC bus is not compared at the first reset edge. At power-up the bridge's request flop is random until the port reset acts. Each run therefore holds `rst_n` low until that reset has cleared the request and the cleared level has passed the synchronizer, so that the core never performs a request that no host made. This is shorter than the order that the interface asks of a host (`rst_n` held until `reg_rst_n` has been asserted for four `reg_clk` cycles), and the two resets still overlap for nine `clk` edges (17 to 25), which clear `DAC_FORMAT`.
 
 No run lets a band's FIR output clamp within `BAND_FILL_CYCLES` after that band is enabled while the other band keeps the DAC bus live. There the reference model leaves `SAT_FIR` clear, because it counts a band's clamps only under its sum mask, while the design sets it. The specification does not decide between the two, so the check is left out until it does. The read data that comes with the acknowledge of a write is not defined by the interface and is not checked.
 
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off command left the seven survivors below with the first ten runs. Each was repeated in simulation and followed to the pins. Two are now killed, by `test=test_mode` and by the random data between valids. The other five change nothing that the ports show under any input that the interface allows, and they stay listed here. With all eleven runs, 28 of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic are caught, and the runs reach every line and branch of the RTL.
+The mutant check of the sign-off command left the seven survivors below with the first ten runs. Each was repeated in simulation and followed to the pins. Two are now killed, by `test=test_mode` and by the random data between valids. The other five change nothing that the ports show under any input that the interface allows, and they stay listed here. With all eleven runs, 28 of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic are caught, and the runs reach every line and branch of the RTL. On the RTL with `DAC_FORMAT`, the twelve runs give the same counts, with the same five survivors, and reach all 577 lines and 177 branches. Three of that draw fall in the new logic (the `CONTROL` match of the bit's write enable, the synchronized port reset stuck at 0, and one bit of the DAC register's XOR inverted), and `test=dac_format` catches all three.
 
 .. list-table::
    :header-rows: 1

@@ -68,3 +68,12 @@ An empty field was not measured at that stage.
    * - 016
      - ``016-release.rst``: the release run of version 1.1 from a fresh clone, its worst paths, and
        eight further DRC draws
+   * - 017
+     - ``017-spare-cells.rst``: the base of release 1.2, with 33 clusters of spare cells in the base
+       layers, and its sign-off beside release 1.1's figures
+   * - 018
+     - ``018-eco.rst``: the metal-only ECO that adds ``DAC_FORMAT`` on the spare cells, its three
+       attempts, and the sign-off of the ECO'd design
+   * - 019
+     - ``019-release.rst``: the release run of version 1.2 from a fresh clone, its worst paths, and
+       the DRC draws on its GDS

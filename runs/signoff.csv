@@ -2,32 +2,48 @@ name,figure,value
 duc,bench_band_samples_per_cycle,0.5
 duc,bench_cycles,5600
 duc,bench_dac_samples_per_cycle,4
-duc,cell_area_um2,8901.45
+duc,cell_area_um2,8973.01
 duc,core_area_um2,20978.1
 duc,die_area_um2,22274
 duc,excepted_endpoints,1420
 duc,exceptions,16
-duc,hold_slack_ns,0.009929
+duc,hold_slack_ns,0.005613
 duc,max_delays_ns,1.48889
 duc,period_ns,0.88889
-duc,power_mw,57.0599
-duc,setup_slack_ns,0.028423
+duc,power_mw,57.2429
+duc,setup_slack_ns,0.026017
 duc,synth_cells,51109
-duc,timed_endpoints,44718
-duc,wire_length_um,220056
+duc,timed_endpoints,44850
+duc,wire_length_um,221558
+duc_eco,bench_band_samples_per_cycle,0.5
+duc_eco,bench_cycles,5600
+duc_eco,bench_dac_samples_per_cycle,4
+duc_eco,cell_area_um2,8973.01
+duc_eco,core_area_um2,20978.1
+duc_eco,die_area_um2,22274
+duc_eco,excepted_endpoints,1428
+duc_eco,exceptions,16
+duc_eco,hold_slack_ns,0.009651
+duc_eco,max_delays_ns,1.48889
+duc_eco,period_ns,0.88889
+duc_eco,power_mw,56.9635
+duc_eco,setup_slack_ns,0.013886
+duc_eco,synth_cells,51187
+duc_eco,timed_endpoints,44858
+duc_eco,wire_length_um,222818
 duc_recovered,bench_band_samples_per_cycle,0.5
 duc_recovered,bench_cycles,5600
 duc_recovered,bench_dac_samples_per_cycle,4
-duc_recovered,cell_area_um2,8901.45
+duc_recovered,cell_area_um2,8973.01
 duc_recovered,core_area_um2,20978.1
 duc_recovered,die_area_um2,22274
 duc_recovered,excepted_endpoints,1420
 duc_recovered,exceptions,16
-duc_recovered,hold_slack_ns,0.009929
+duc_recovered,hold_slack_ns,0.009651
 duc_recovered,max_delays_ns,1.48889
 duc_recovered,period_ns,0.88889
-duc_recovered,power_mw,56.7433
-duc_recovered,setup_slack_ns,0.014029
+duc_recovered,power_mw,56.9577
+duc_recovered,setup_slack_ns,0.013899
 duc_recovered,synth_cells,51109
-duc_recovered,timed_endpoints,44718
-duc_recovered,wire_length_um,220056
+duc_recovered,timed_endpoints,44850
+duc_recovered,wire_length_um,221558
