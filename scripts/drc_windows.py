@@ -106,8 +106,18 @@ for folder in args.folders:
         index = layout.find_layer(*VIA)
         vias = db.Region(layout.top_cell().begin_shapes_rec(index)) if index is not None else db.Region()
         if vias.is_empty():
-            counts = tuple(db.Region(layout.top_cell().begin_shapes_rec(i)).count() for i in layout.layer_indexes())
-            extents.add(("no vias",) + counts)
+            # Over an SRAM or the keep-out a window may hold no via: name it by the extent of its shapes
+            # under 5 um, which takes in the one tap that the cut adds, and place it less surely.
+            small = db.Box()
+            for i in layout.layer_indexes():
+                for found in layout.top_cell().begin_shapes_rec(i).each():
+                    shape = found.shape().bbox().transformed(found.trans())
+                    if max(shape.width(), shape.height()) * layout.dbu < 5:
+                        small += shape
+            if small.empty():
+                sys.exit(f"drc_windows: {path} has neither vias nor small shapes")
+            box = small.to_dtype(layout.dbu)
+            extents.add(("no vias", round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3)))
             continue
         box = vias.bbox().to_dtype(layout.dbu)
         extents.add((round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3)))
@@ -115,19 +125,28 @@ for folder in args.folders:
     for extent in extents:
         seen.setdefault(extent, folder)
     print(f"drc_windows: {folder}: {len(files)} windows, {new} not in an earlier draw")
-# Draw the die's 10 um windows, north at the top, each marked where a draw's vias centre in it
+# Draw the die's 10 um windows, north at the top, each marked where a draw's vias (or small shapes) centre in it
 if args.size:
     width, height = args.size
     columns, lines = math.ceil(width / 10), math.ceil(height / 10)
     if columns * lines != args.die:
         sys.exit(f"drc_windows: {width:g} x {height:g} um has {columns * lines} windows, not {args.die}")
-    marked = set()
+    marked, shapes_only = set(), set()
     for extent in seen:
-        if extent[0] != "no vias":
-            x, y = (extent[0] + extent[2]) / 2, (extent[1] + extent[3]) / 2
-            marked.add((min(int(x / (width / columns)), columns - 1), min(int(y / (height / lines)), lines - 1)))
+        box = extent[1:] if extent[0] == "no vias" else extent
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        square = (min(int(x / (width / columns)), columns - 1), min(int(y / (height / lines)), lines - 1))
+        (shapes_only if extent[0] == "no vias" else marked).add(square)
+    shapes_only -= marked
+    marked |= shapes_only
+    if len(marked) != len(seen):
+        print(f"drc_windows: {len(seen)} distinct windows fall on {len(marked)} squares of the map")
     for line in reversed(range(lines)):
-        print("drc_windows: " + "".join("#" if (column, line) in marked else "." for column in range(columns)))
+        print("drc_windows: " + "".join("+" if (column, line) in shapes_only else "#" if (column, line) in marked else "."
+                                        for column in range(columns)))
+    if shapes_only:
+        print(f"drc_windows: + marks {len(shapes_only)} windows with no via, placed by their small shapes and a tap: "
+              + ", ".join(f"{column},{line}" for column, line in sorted(shapes_only)))
     if args.def_file:
         list_unchecked(args.def_file, width, height, columns, lines, marked)
 if len(seen) > args.die:
