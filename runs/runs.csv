@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016,2026-12-21,3ce7325,signoff,14.0,0.0,22.9,0,0,11789,54393
 017,2026-12-21,b280028,signoff,26.0,0.0,21.5,0,0,11782,54860
 018,2026-12-21,fc6de29,signoff,13.9,0.0,21.4,0,0,11782,54860
+019,2026-12-21,b9ea6a6,signoff,13.9,0.0,21.4,0,0,11782,54860
