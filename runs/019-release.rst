@@ -207,7 +207,8 @@ The DRC deck runs on 50 of the die's 247 windows of 10 um in each run, chosen by
 favours the windows with more signal wires. After run 019, further draws ran on its ECO'd GDS in
 the same build folder, seven at a time on two cores each, each with its own folder:
 `signoff run -j 2 signoff/duc_eco.toml --only drc --seed N --out FOLDER`. Every draw passed
-(`drc`, 3 of 3 items, 35 to 39 minutes each) with no marker beyond a stock block's.
+(`drc`, 3 of 3 items, 27 to 39 minutes each) with no marker beyond a stock block's. The GDS was the
+same file for every draw.
 `scripts/drc_windows.py` counts the distinct windows by the extent of the vias that each window's
 cut keeps, or, for a window with no via, of its shapes under 5 um.
 
@@ -232,15 +233,27 @@ cut keeps, or, for a window with no via, of its shapes under 5 um.
      - 0, 0, 0, 1, 0, 0, 0
    * - seeds 43 to 49
      - 1, 0, 0, 0, 0, 0, 1
+   * - seeds 50 to 56
+     - 0, 0, 1, 0, 1, 0, 0
+   * - seeds 57 to 63
+     - 0, 0, 0, 0, 0, 0, 0
+   * - seeds 64 to 70
+     - 0, 0, 0, 0, 0, 0, 0
+   * - seeds 71 to 77
+     - 0, 0, 0, 0, 0, 2, 0
+   * - seeds 78 to 84
+     - 0, 0, 0, 0, 0, 0, 0
 
-The 50 draws covered 215 distinct windows of the 247 and found no marker beyond a stock block's. The longest run of draws that added no window was six (seeds 33 to 38), and seed 49 added one, so the stopping rule of eight draws in a row that add none was not reached. The draws were stopped after seed 49, at about 37 minutes a draw on two cores, and the rule stays open. 32 windows stay unchecked on this GDS. The draw weights a window by its signal wires, and the unchecked ones hold few: a median of 27 points where a routed signal wire starts, against 4,566 in the checked ones (counted from the ECO'd DEF). Of the 32, 21 lie over an SRAM, three in the monitor keep-out, which holds no cell and no wire below M6, seven along the die's edges and one among the logic. The map marks each checked window with # (or + where it holds no via and is placed by its small shapes), and the list gives each unchecked window, named column,row from the south-west corner, with what lies under it:
+The 85 draws covered 219 distinct windows of the 247 and found no marker beyond a stock block's. The stopping rule of eight draws in a row that add none was first met at seed 62 (seeds 55 to 62 added none). The seven lanes had further seeds queued, and seed 76 then added two windows after 21 draws that added none, so the draws went on until the eight after it (seeds 77 to 84) added none again, and stopped there. The seven draws begun after seed 84 were stopped part way and are not counted. Seed 76 shows that the rule ends the search, not the risk: a window can stay unchecked after eight empty draws.
+
+28 windows stay unchecked on this GDS. The cause is the draw, which weights a window by its signal wires: the unchecked ones hold few, a median of 19 points where a routed signal wire starts against 4,517 in the checked ones (counted from the ECO'd DEF), and 11 of them hold none. Of the 28, 17 lie over an SRAM, which the deck reads as a black box of LEF pins, so that only the wires over it count; three lie in the monitor keep-out, which holds no cell and no wire below M6; seven lie along the die's edges, with 0 to 151 wire points each; and one lies among the logic (14,5, with 8 wire points). The map marks each checked window with # (or + where it holds no via and is placed by its small shapes), and the list gives each unchecked window, named column,row from the south-west corner, with what lies under it. Both come from `scripts/drc_windows.py` on the release draw and seeds 1 to 84:
 
 .. code-block:: text
 
    drc_windows: ..+.+###.##########
    drc_windows: ##...##############
-   drc_windows: ##...##############
-   drc_windows: ##...##############
+   drc_windows: ##+..##############
+   drc_windows: ##..+##############
    drc_windows: ###################
    drc_windows: ###################
    drc_windows: ###################
@@ -248,14 +261,13 @@ The 50 draws covered 215 distinct windows of the 247 and found no marker beyond 
    drc_windows: ###################
    drc_windows: ##...##############
    drc_windows: ##..+##############
-   drc_windows: ##...############..
-   drc_windows: ##...#######..#..+.
-   drc_windows: + marks 4 windows with no via, placed by their small shapes and a tap: 2,12, 4,2, 4,12, 17,0
-   drc_windows: 215 distinct windows of the die's 247 in 50 draws
+   drc_windows: ##+..############..
+   drc_windows: ##+..#######..#..+.
+   drc_windows: + marks 8 windows with no via, placed by their small shapes and a tap: 2,0, 2,1, 2,10, 2,12, 4,2, 4,9, 4,12, 17,0
+   drc_windows: 219 distinct windows of the die's 247 in 85 draws
 
 .. code-block:: text
 
-   unchecked 2,0 x 19.1-28.7 y 0.0-9.4 um, 54 wire points, g_memory[2], die edge
    unchecked 3,0 x 28.7-38.3 y 0.0-9.4 um, 38 wire points, g_memory[2], g_memory[3], die edge
    unchecked 4,0 x 38.3-47.8 y 0.0-9.4 um, 28 wire points, g_memory[3], die edge
    unchecked 12,0 x 114.8-124.3 y 0.0-9.4 um, 41 wire points, die edge
@@ -263,7 +275,6 @@ The 50 draws covered 215 distinct windows of the 247 and found no marker beyond 
    unchecked 15,0 x 143.5-153.0 y 0.0-9.4 um, 62 wire points, die edge
    unchecked 16,0 x 153.0-162.6 y 0.0-9.4 um, 76 wire points, die edge
    unchecked 18,0 x 172.1-181.7 y 0.0-9.4 um, 0 wire points, keep-out, die edge
-   unchecked 2,1 x 19.1-28.7 y 9.4-18.9 um, 32 wire points, g_memory[2]
    unchecked 3,1 x 28.7-38.3 y 9.4-18.9 um, 33 wire points, g_memory[2], g_memory[3]
    unchecked 4,1 x 38.3-47.8 y 9.4-18.9 um, 33 wire points, g_memory[3]
    unchecked 17,1 x 162.6-172.1 y 9.4-18.9 um, 0 wire points, keep-out
@@ -276,8 +287,6 @@ The 50 draws covered 215 distinct windows of the 247 and found no marker beyond 
    unchecked 14,5 x 133.9-143.5 y 47.1-56.6 um, 8 wire points, logic
    unchecked 2,9 x 19.1-28.7 y 84.9-94.3 um, 19 wire points, g_memory[0]
    unchecked 3,9 x 28.7-38.3 y 84.9-94.3 um, 7 wire points, g_memory[0], g_memory[1]
-   unchecked 4,9 x 38.3-47.8 y 84.9-94.3 um, 54 wire points, g_memory[1]
-   unchecked 2,10 x 19.1-28.7 y 94.3-103.7 um, 0 wire points, g_memory[0]
    unchecked 3,10 x 28.7-38.3 y 94.3-103.7 um, 0 wire points, g_memory[0], g_memory[1]
    unchecked 4,10 x 38.3-47.8 y 94.3-103.7 um, 0 wire points, g_memory[1]
    unchecked 2,11 x 19.1-28.7 y 103.7-113.2 um, 0 wire points, g_memory[0]
@@ -287,6 +296,7 @@ The 50 draws covered 215 distinct windows of the 247 and found no marker beyond 
    unchecked 1,12 x 9.6-19.1 y 113.2-122.6 um, 151 wire points, die edge
    unchecked 3,12 x 28.7-38.3 y 113.2-122.6 um, 0 wire points, g_memory[0], g_memory[1], die edge
    unchecked 8,12 x 76.5-86.1 y 113.2-122.6 um, 0 wire points, die edge
+   median wire points, 219 checked windows 4517, 28 unchecked 19
 
 Not run: antenna and levels, which have nothing to judge in this block, and a slow or fast view of
 the SRAM, which the kit does not have.
