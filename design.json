@@ -79,7 +79,8 @@
       "+test=realign +verilator+error+limit+100",
       "+test=load_race +verilator+error+limit+100",
       "+test=registers +verilator+error+limit+100",
-      "+test=test_mode +verilator+error+limit+100"
+      "+test=test_mode +verilator+error+limit+100",
+      "+test=dac_format +verilator+error+limit+100"
     ]
   },
   "spec": "doc/plan.rst",

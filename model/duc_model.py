@@ -30,6 +30,9 @@ WINDOW_END = 0x4000
 WINDOW_SRAM_SPAN = 0x800
 ID_VALUE = 0x4D440100
 
+# CONTROL bit 3, kept through a reset of either domain alone
+DAC_FORMAT = 1 << 3
+
 # STATUS bits
 UNDERRUN_A = 1 << 0
 UNDERRUN_B = 1 << 1
@@ -179,6 +182,17 @@ def pack_dac(samples):
     return data
 
 
+# Bit 15 of each of the eight 16-bit words, inverted in offset binary
+OFFSET_BINARY_FLIP = sum(0x8000 << (16 * word) for word in range(8))
+
+
+def format_flip(offset_binary):
+    """Bits that the format in effect inverts on the DAC bus, None if it is unknown."""
+    if offset_binary is None:
+        return None
+    return OFFSET_BINARY_FLIP if offset_binary else 0
+
+
 def unpack_dac(data):
     return [(signed(data >> (32 * k), 16), signed(data >> (32 * k + 16), 16)) for k in range(4)]
 
@@ -264,6 +278,7 @@ class Core:
         self.in_reset = True
         self.phase = 0
         self.slot_end = False
+        self.update_point = False
         self.strobe_seen = False
         self.realign_seen = False
         self.holding = [(0, 0), (0, 0)]
@@ -329,7 +344,7 @@ class Core:
 
     def edge(self, cycle, pins, writes):
         """Advance over one normal edge; return (dac_valid, dac_data, status)."""
-        _, valid_a, a_i, a_q, valid_b, b_i, b_q, strobe = pins
+        _, valid_a, a_i, a_q, valid_b, b_i, b_q, strobe = pins[:8]
         events = 0
 
         # step the slot counter
@@ -343,6 +358,7 @@ class Core:
             slot_end = self.phase == 0
         self.slot_end = slot_end
         update_point = self.strobe_seen
+        self.update_point = update_point
         cut_short = self.realign_seen
         self.strobe_seen = False
         self.realign_seen = False
@@ -513,6 +529,9 @@ class DucModel:
         self.writes = []
         self.status = []
         self.boundaries = []
+        self.dac_format = []
+        self.offset_binary = []
+        self.format_clear = []
         self.core = None
 
     def register_write(self, cycle, address, value):
@@ -524,17 +543,35 @@ class DucModel:
         outputs = []
         self.status = []
         self.boundaries = []
+        self.dac_format = []
+        self.offset_binary = []
+        self.format_clear = []
         writes = defaultdict(list)
         for cycle, address, value in self.writes:
             writes[cycle].append((address, value))
 
+        # The format registers and the port reset's synchronizer power up unknown (None)
         core = None
         rst_history = [1] * 5
+        port_synchronizer = [None, None]
+        dac_format = None
+        offset_binary = None
+
         for cycle, cycle_pins in enumerate(pins):
             # find reset edges behind the synchronizer and its two flops
             rst_history = rst_history[1:] + [1 if cycle_pins[0] else 0]
             reset_edge = not (rst_history[0] and rst_history[1] and rst_history[2])
             cycle_writes = writes.get(cycle, ())
+
+            # pass the port reset through the two flops into the core domain
+            port_reset = cycle_pins[8] if len(cycle_pins) > 8 else 0
+            port_reset_core = port_synchronizer[1]
+            port_synchronizer = [None if port_reset is None else int(bool(port_reset)), port_synchronizer[0]]
+
+            # clear the format only while both resets are seen
+            rst = 1 if reset_edge else (None if core is None else 0)
+            clear = logic_and(rst, port_reset_core)
+            self.format_clear.append(clear)
 
             if reset_edge:
                 if core is None:
@@ -544,22 +581,58 @@ class DucModel:
             if reset_edge or core is None:
                 if cycle_writes:
                     raise ValueError(f"register write at cycle {cycle} while the core is in reset")
+                flip = format_flip(offset_binary)
                 if core is None:
                     outputs.append((None, None))
                     self.status.append(None)
                 else:
-                    outputs.append((0, 0))
+                    outputs.append((0, flip))
                     self.status.append(0)
                     self.boundaries = []
+                dac_format = cleared(clear, dac_format)
+                offset_binary = cleared(clear, offset_binary)
+                self.dac_format.append(dac_format)
+                self.offset_binary.append(offset_binary)
                 continue
 
             dac_valid, dac_data, status = core.edge(cycle, cycle_pins, cycle_writes)
             if core.slot_end:
                 self.boundaries.append(cycle)
-            outputs.append((dac_valid, dac_data))
+
+            # The DAC register takes the format held before this edge
+            flip = format_flip(offset_binary)
+            outputs.append((dac_valid, None if flip is None else dac_data ^ flip))
             self.status.append(status)
+
+            # load the format in effect, then take a CONTROL write
+            next_offset = dac_format if core.update_point else offset_binary
+            for address, value in cycle_writes:
+                if address & 0xFFFC == CONTROL_ADDRESS:
+                    dac_format = int(bool(value & DAC_FORMAT))
+            dac_format = cleared(clear, dac_format)
+            offset_binary = cleared(clear, next_offset)
+            self.dac_format.append(dac_format)
+            self.offset_binary.append(offset_binary)
         self.core = core
         return outputs
 
     def status_bit(self, cycle, bit):
         return bool(self.status[cycle] & bit)
+
+
+def logic_and(first, second):
+    """AND of two bits that may be unknown (None)."""
+    if first == 0 or second == 0:
+        return 0
+    if first is None or second is None:
+        return None
+    return 1
+
+
+def cleared(clear, value):
+    """Next value of a format register under a clear that may be unknown."""
+    if clear == 1:
+        return 0
+    if clear is None and value != 0:
+        return None
+    return value

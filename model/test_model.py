@@ -31,9 +31,11 @@ class Bench:
     """Pins and register writes of one run"""
 
     RESET_EDGES = 3
+    PORT_RESET_EDGES = 5
 
     def __init__(self, cycles, composite_taps=model.COMPOSITE_TAPS):
-        self.pins = [[0 if c < self.RESET_EDGES else 1, 0, 0, 0, 0, 0, 0, 0] for c in range(cycles)]
+        self.pins = [[0 if c < self.RESET_EDGES else 1, 0, 0, 0, 0, 0, 0, 0, 1 if c < self.PORT_RESET_EDGES else 0]
+                     for c in range(cycles)]
         self.leave = self.RESET_EDGES + 4
         self.model = DucModel(composite_taps)
         self.next_write = self.leave
@@ -55,6 +57,11 @@ class Bench:
     def reset(self, cycle, edges):
         for c in range(cycle, cycle + edges):
             self.pins[c][0] = 0
+
+    def port_reset(self, cycle, edges):
+        """Hold the port reset high, as the first synchronizer flop samples it, at edges cycle onward."""
+        for c in range(cycle, cycle + edges):
+            self.pins[c][8] = 1
 
     def write(self, address, value, cycle=None):
         cycle = self.next_write if cycle is None else cycle
@@ -299,7 +306,8 @@ def test_reset_mute_and_restart():
     outputs = bench.run()
     leave = bench.leave
     assert outputs[0] == (None, None) and outputs[1] == (None, None)
-    assert all(outputs[c] == (0, 0) for c in range(2, leave + model.FILL_CYCLES))
+    assert outputs[2] == (0, None), "the format is unknown until both resets clear it"
+    assert all(outputs[c] == (0, 0) for c in range(3, leave + model.FILL_CYCLES))
     assert outputs[leave + model.FILL_CYCLES][0] == 1
     assert outputs[401][0] == 1 and outputs[402] == (0, 0)
     second_leave = 402 + 4
@@ -586,6 +594,213 @@ def test_speed():
     elapsed = time.time() - start
     print(f"  20000 cycles in {elapsed:.2f} s")
     assert elapsed < 10
+
+
+# DAC format
+
+FLIP = model.OFFSET_BINARY_FLIP
+FORMAT = model.DAC_FORMAT
+
+
+def format_benches(cycles, plan):
+    """A bench in traffic that runs plan, and its twin with bit 3 of every CONTROL write cleared."""
+    benches = []
+    for with_format in (True, False):
+        bench = Bench(cycles)
+        bench.write_set(0, [[(1024, 0), (-100, 50), (30, 0), (0, 0)]] * 4)
+        bench.write(NCO_A_ADDRESS, 0x123456)
+        bench.write(NCO_B_ADDRESS, 0xFEDCBA)
+        bench.write(SET_INDEX_ADDRESS, 0)
+        generator = random.Random(2)
+        for cycle in range(bench.leave, cycles - 4, 4):
+            bench.sample(0, cycle + 1, generator.randrange(-9000, 9000), generator.randrange(-9000, 9000))
+            bench.sample(1, cycle + 2, generator.randrange(-9000, 9000), generator.randrange(-9000, 9000))
+        marks = plan(bench, FORMAT if with_format else 0)
+        outputs = bench.run()
+        benches.append((bench, outputs, marks))
+    return benches
+
+
+def flipped(first, second):
+    """Cycles in which two runs differ by exactly the format, with equal dac_valid everywhere."""
+    cycles = set()
+    for cycle in range(3, len(first)):
+        (valid, data), (twin_valid, twin_data) = first[cycle], second[cycle]
+        assert valid == twin_valid, cycle
+        difference = data ^ twin_data
+        assert difference in (0, FLIP), (cycle, hex(difference))
+        if difference:
+            cycles.add(cycle)
+    return cycles
+
+
+def enable_at_start(bench, format_bit):
+    bench.write(CONTROL_ADDRESS, 3 | format_bit)
+    return bench.aligned_strobe(60) + 1
+
+
+@test
+def test_format_muted_code():
+    bench = Bench(400)
+    write = bench.write(CONTROL_ADDRESS, FORMAT)
+    update = bench.aligned_strobe(30) + 1
+    bench.write(CONTROL_ADDRESS, 0, 240)
+    back = bench.aligned_strobe(250) + 1
+    outputs = bench.run()
+    live = bench.leave + model.FILL_CYCLES
+    assert bench.model.dac_format[write - 1] == 0 and bench.model.dac_format[write] == 1
+    assert bench.model.offset_binary[update - 1] == 0 and bench.model.offset_binary[update] == 1
+    assert all(outputs[c] == (0, 0) for c in range(3, update + 1))
+    assert all(outputs[c] == (0, FLIP) for c in range(update + 1, live))
+    assert all(outputs[c] == (1, FLIP) for c in range(live, back + 1))
+    assert all(outputs[c] == (1, 0) for c in range(back + 1, 400))
+
+
+@test
+def test_format_aligned_strobes_in_traffic():
+    def plan(bench, format_bit):
+        update = enable_at_start(bench, 0)
+        bench.write(CONTROL_ADDRESS, 3 | format_bit, 400)
+        first = bench.aligned_strobe(420) + 1
+        bench.write(CONTROL_ADDRESS, 3, 500)
+        second = bench.aligned_strobe(530) + 1
+        return update, first, second
+
+    (bench, outputs, (update, first, second)), (_, twin, _) = format_benches(700, plan)
+    assert update + model.BAND_FILL_CYCLES < first
+    assert all(outputs[c][0] == 1 for c in range(first - 4, second + 4))
+    assert flipped(outputs, twin) == set(range(first + 1, second + 1))
+
+
+@test
+def test_format_realigning_strobe():
+    def plan(bench, format_bit):
+        enable_at_start(bench, 0)
+        bench.write(CONTROL_ADDRESS, 3 | format_bit, 400)
+        realign = bench.next_aligned(420) + 2
+        assert bench.phase(realign) == 1
+        bench.pins[realign][7] = 1
+        return realign + 1
+
+    (bench, outputs, update), (_, twin, _) = format_benches(800, plan)
+    assert outputs[update - 1][0] == 1
+    assert outputs[update] == (0, 0), "one muted cycle in the old format's zero code"
+    assert all(outputs[c] == (0, FLIP) for c in range(update + 1, update + model.FILL_CYCLES))
+    assert outputs[update + model.FILL_CYCLES][0] == 1
+    assert flipped(outputs, twin) == set(range(update + 1, 800))
+
+
+@test
+def test_format_write_in_strobe_cycle():
+    def plan(bench, format_bit):
+        enable_at_start(bench, 0)
+        strobe = bench.aligned_strobe(400)
+        write = bench.write(CONTROL_ADDRESS, 3 | format_bit, strobe + 1)
+        later = bench.aligned_strobe(strobe + 40) + 1
+        return write, later
+
+    (bench, outputs, (write, later)), (_, twin, _) = format_benches(600, plan)
+    assert bench.model.dac_format[write] == 1 and bench.model.offset_binary[write] == 0
+    assert bench.model.offset_binary[later] == 1
+    assert flipped(outputs, twin) == set(range(later + 1, 600))
+
+
+@test
+def test_format_written_twice():
+    def plan(bench, format_bit):
+        enable_at_start(bench, 0)
+        bench.write(CONTROL_ADDRESS, 3 | format_bit, 400)
+        bench.write(CONTROL_ADDRESS, 3, 420)
+        first = bench.aligned_strobe(440) + 1
+        bench.write(CONTROL_ADDRESS, 3, 480)
+        bench.write(CONTROL_ADDRESS, 3 | format_bit, 500)
+        second = bench.aligned_strobe(520) + 1
+        return first, second
+
+    (bench, outputs, (first, second)), (_, twin, _) = format_benches(700, plan)
+    assert bench.model.offset_binary[first] == 0
+    assert flipped(outputs, twin) == set(range(second + 1, 700))
+
+
+@test
+def test_format_kept_through_core_reset():
+    def plan(bench, format_bit):
+        update = enable_at_start(bench, format_bit)
+        bench.reset(400, 6)
+        leave = 406 + 4
+        bench.write(CONTROL_ADDRESS, 3 | format_bit, leave + 2)
+        return update, leave
+
+    (bench, outputs, (update, leave)), (_, twin, _) = format_benches(900, plan)
+    assert all(outputs[c] == (0, FLIP) for c in range(402, leave + model.FILL_CYCLES))
+    assert outputs[leave + model.FILL_CYCLES] == (1, FLIP), "bands off after the reset, so mid-scale"
+    assert not any(bench.model.format_clear[bench.leave:])
+    assert all(bench.model.dac_format[c] == 1 and bench.model.offset_binary[c] == 1 for c in range(update, 900))
+    assert flipped(outputs, twin) == set(range(update + 1, 900))
+
+
+@test
+def test_format_kept_through_port_reset():
+    def plan(bench, format_bit):
+        update = enable_at_start(bench, format_bit)
+        bench.port_reset(400, 40)
+        return update
+
+    (bench, outputs, update), (_, twin, _) = format_benches(700, plan)
+    assert not any(bench.model.format_clear[bench.leave:])
+    assert all(outputs[c][0] == 1 for c in range(390, 700))
+    assert flipped(outputs, twin) == set(range(update + 1, 700))
+
+
+@test
+def test_format_cleared_by_both_resets():
+    def plan(bench, format_bit):
+        update = enable_at_start(bench, format_bit)
+        bench.reset(400, 12)
+        bench.port_reset(405, 3)
+        return update, 405 + 2
+
+    (bench, outputs, (update, clear)), (_, twin, _) = format_benches(800, plan)
+    assert [c for c in range(bench.leave, 800) if bench.model.format_clear[c]] == [clear, clear + 1, clear + 2]
+    assert bench.model.dac_format[clear - 1] == 1 and bench.model.dac_format[clear] == 0
+    assert outputs[clear] == (0, FLIP) and outputs[clear + 1] == (0, 0)
+    assert flipped(outputs, twin) == set(range(update + 1, clear + 1))
+    assert all(outputs[c] == (0, 0) for c in range(clear + 1, 412 + 4 + model.FILL_CYCLES))
+
+
+@test
+def test_format_needs_one_edge_of_overlap():
+    # The core reset is seen at edges 402 to 409, and the port reset two edges after it is sampled
+    for sampled, clears in ((399, False), (400, True), (407, True), (408, False)):
+        bench = Bench(500)
+        enable_at_start(bench, FORMAT)
+        bench.reset(400, 6)
+        bench.port_reset(sampled, 1)
+        bench.run()
+        seen = [c for c in range(bench.leave, 500) if bench.model.format_clear[c]]
+        assert seen == ([sampled + 2] if clears else []), (sampled, seen)
+        assert bench.model.dac_format[-1] == (0 if clears else 1)
+
+
+@test
+def test_format_unknown_until_both_resets_overlap():
+    bench = Bench(300)
+    for pins in bench.pins:
+        pins[8] = 0
+    outputs = bench.run()
+    assert all(data is None for _, data in outputs)
+    assert bench.model.dac_format[-1] is None and bench.model.offset_binary[-1] is None
+
+    # a write makes the written bit known, but not the format in effect until a strobe
+    bench = Bench(300)
+    for pins in bench.pins:
+        pins[8] = 0
+    write = bench.write(CONTROL_ADDRESS, FORMAT)
+    update = bench.aligned_strobe(40) + 1
+    outputs = bench.run()
+    assert bench.model.dac_format[write] == 1
+    assert all(outputs[c][1] is None for c in range(update + 1))
+    assert all(outputs[c][1] == FLIP for c in range(update + 1, 300))
 
 
 def main():

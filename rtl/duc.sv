@@ -71,6 +71,18 @@ module duc
     .reset                (reg_rst)
   );
 
+  // Format clear, both resets together
+  logic port_reset_core;
+  logic format_clear;
+
+  sync_2ff port_reset_core_sync (
+    .clk      (clk),
+    .data_in  (reg_rst),
+    .data_out (port_reset_core)
+  );
+
+  assign format_clear = rst & port_reset_core;
+
   // Input capture and slot counter
   logic [1:0]         phase;
   logic               slot_end;
@@ -172,6 +184,7 @@ module duc
   logic [31:0] window_read_data;
   logic        window_busy;
   logic [2:0]  control;
+  logic        dac_format;
   logic [23:0] control_word_a;
   logic [23:0] control_word_b;
   logic        set_index_write;
@@ -187,6 +200,7 @@ module duc
   reg_file registers (
     .clk               (clk),
     .rst               (rst),
+    .format_clear      (format_clear),
     .access_request    (access_request),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -202,6 +216,7 @@ module duc
     .window_read_data  (window_read_data),
     .window_busy       (window_busy),
     .control           (control),
+    .dac_format        (dac_format),
     .nco_word_a        (control_word_a),
     .nco_word_b        (control_word_b),
     .set_index_write   (set_index_write),
@@ -259,14 +274,17 @@ module duc
   logic [23:0] nco_word_a;
   logic [23:0] nco_word_b;
   logic        nco_resync;
+  logic        offset_binary;
   logic        mute;
 
   update_control updates (
     .clk             (clk),
     .rst             (rst),
+    .format_clear    (format_clear),
     .strobe          (strobe),
     .realign         (realign),
     .control_enable  (control[1:0]),
+    .dac_format      (dac_format),
     .control_resync  (control[2]),
     .control_word_a  (control_word_a),
     .control_word_b  (control_word_b),
@@ -274,6 +292,7 @@ module duc
     .set_index_data  (set_index_data),
     .shadow_ready    (shadow_ready),
     .band_enable     (band_enable),
+    .offset_binary   (offset_binary),
     .mask_a          (mask_a),
     .mask_b          (mask_b),
     .swap            (swap),
@@ -461,13 +480,14 @@ module duc
 
   // DAC register
   dac_output dac (
-    .clk       (clk),
-    .rst       (rst),
-    .mute      (mute),
-    .sample_i  (composite_i),
-    .sample_q  (composite_q),
-    .dac_data  (dac_data),
-    .dac_valid (dac_valid)
+    .clk           (clk),
+    .rst           (rst),
+    .mute          (mute),
+    .offset_binary (offset_binary),
+    .sample_i      (composite_i),
+    .sample_q      (composite_q),
+    .dac_data      (dac_data),
+    .dac_valid     (dac_valid)
   );
 
   // Count clamps of a band path only while its mask is on, because a stopped path holds stale samples

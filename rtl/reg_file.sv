@@ -5,6 +5,7 @@ module reg_file
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        format_clear,
   input  logic        access_request,
   input  logic        access_write,
   input  logic [15:0] access_address,
@@ -20,6 +21,7 @@ module reg_file
   input  logic [31:0] window_read_data,
   input  logic        window_busy,
   output logic [2:0]  control,
+  output logic        dac_format,
   output logic [23:0] nco_word_a,
   output logic [23:0] nco_word_b,
   output logic        set_index_write,
@@ -92,6 +94,14 @@ module reg_file
     end
   end
 
+  // Converter format bit, cleared only while both resets are asserted so that a core reset alone keeps the code
+  always_ff @(posedge clk) begin
+    if (format_clear)
+      dac_format <= 1'b0;
+    else if (register_write && word == WORD_CONTROL)
+      dac_format <= access_write_data[3];
+  end
+
   assign set_index_write = register_write & (word == WORD_SET_INDEX);
   assign set_index_data = access_write_data[6:0];
 
@@ -121,7 +131,7 @@ module reg_file
   always_comb begin
     case (word)
       WORD_ID: register_read_data = ID_VALUE;
-      WORD_CONTROL: register_read_data = {29'd0, control};
+      WORD_CONTROL: register_read_data = {28'd0, dac_format, control};
       WORD_STATUS: register_read_data = status;
       WORD_SET_INDEX: register_read_data = {25'd0, set_index};
       WORD_NCO_A: register_read_data = {8'd0, nco_word_a};

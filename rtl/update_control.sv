@@ -5,9 +5,11 @@ module update_control
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        format_clear,
   input  logic        strobe,
   input  logic        realign,
   input  logic [1:0]  control_enable,
+  input  logic        dac_format,
   input  logic        control_resync,
   input  logic [23:0] control_word_a,
   input  logic [23:0] control_word_b,
@@ -15,6 +17,7 @@ module update_control
   input  logic [6:0]  set_index_data,
   input  logic        shadow_ready,
   output logic [1:0]  band_enable,
+  output logic        offset_binary,
   output logic        mask_a,
   output logic        mask_b,
   output logic        swap,
@@ -46,6 +49,14 @@ module update_control
       band_enable <= 2'b00;
     else if (strobe)
       band_enable <= control_enable;
+  end
+
+  // Converter format in effect, loaded with the band enables
+  always_ff @(posedge clk) begin
+    if (format_clear)
+      offset_binary <= 1'b0;
+    else if (strobe)
+      offset_binary <= dac_format;
   end
 
   // Armed update
