@@ -1,4 +1,4 @@
-# Mallorca-DUC functional constraints
+# Mallorca-DUC functional constraints, 1.125 GHz speed grade
 
 # Core clock
 create_clock -name clk -period 888.89 [get_ports clk]

@@ -1,4 +1,4 @@
-# Mallorca-DUC scan shift constraints
+# Mallorca-DUC scan shift constraints, 1.125 GHz speed grade
 
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]

@@ -68,7 +68,7 @@ Ports
 Band inputs and DAC bus
 -----------------------
 
-Band samples are 16-bit two's complement I and Q, sampled at the rising edge of `clk` at which their valid is high. Each band takes one sample in every slot of four cycles. `frame_strobe` is high for one cycle, the cycle before slot phase 0. The core logic leaves reset at the fifth rising edge of `clk` after `rst_n` rises, and that edge samples slot phase 0 of the first slot. The DAC bus is muted (the zero code of the DAC format, `dac_valid` low) for 192 cycles after a reset or a realign, and carries four complex samples in every other cycle. Each 16-bit word is two's complement, or offset binary (bit 15 inverted) when `DAC_FORMAT` is set, so a muted word is 0x0000 or 0x8000. The latencies from the slot boundary to the DAC bus are given in the specification's slot timing, and the cycle at which a new format reaches the bus in the specification's DAC format.
+Band samples are 16-bit two's complement I and Q, sampled at the rising edge of `clk` at which their valid is high. Each band takes one sample in every slot of four cycles. `frame_strobe` is high for one cycle, the cycle before slot phase 0. The core logic leaves reset at the fifth rising edge of `clk` after `rst_n` rises, and that edge samples slot phase 0 of the first slot. The DAC bus is muted (the zero code of the DAC format, `dac_valid` low) for 192 cycles after a reset or a realign, and otherwise carries four complex samples in every cycle. Each 16-bit word is two's complement, or offset binary (bit 15 inverted) when `DAC_FORMAT` is set, so a muted word is 0x0000 or 0x8000. The latencies from the slot boundary to the DAC bus are given in the specification's slot timing, and the cycle at which a new format reaches the bus in the specification's DAC format.
 
 Register port
 -------------

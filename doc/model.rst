@@ -106,7 +106,7 @@ The model in model/ is the frozen base's, which has no `DAC_FORMAT`. Release 1.2
 
 `DAC_FORMAT` takes bit 3 of a `CONTROL` write from the cycle in which the write is performed. The format in effect is loaded at every update point `U` with `DAC_FORMAT` as held in cycle `U - 1`, so a write performed at `U` waits for the next strobe. The DAC register applies the format held before each edge, after the mute, so the bus changes code at `U + 1`. At a realigning strobe the bus is therefore muted in the old zero code at `U` and in the new one from `U + 1`.
 
-Both registers are cleared at every edge at which the core is in reset and the port reset, sampled two edges earlier, is high. No other event clears them. They power up unknown. In the power-up that the generator writes for every run, the first clearing edge is 17, so `dac_data` is known from cycle 18.
+Both registers are cleared at every edge at which the core is in reset and the port reset, sampled two edges earlier, is high. No other event clears them. They power up unknown. In the power-up that the generator writes for every run, the first clearing edge is 19 at 1.25 GHz and 17 at 1.125 GHz, so `dac_data` is known from cycle 20 or 18.
 
 Where the model differs from the RTL
 ------------------------------------

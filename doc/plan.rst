@@ -1,7 +1,30 @@
 Mallorca-DUC plan
 =================
 
-Mallorca-DUC is the digital upconverter of one transmit channel of an RF-sampling transceiver. It takes two complex bands (A and B) at 281.25 MS/s, equalizes each band and cancels its image and DAC-zone foldback in the other with a coupled 2x2 complex FIR, interpolates each band by four in two halfband stages, places each band with its own NCO, sums the two bands and interpolates the sum by four to 4.5 GS/s. The DAC bus carries four complex samples in every cycle of the 1.125 GHz core clock. The block, `duc`, is hardened flat in ASAP7 with four 256x64 SRAMs that hold 128 coefficient sets. The transceiver holds four copies, one for each transmit channel.
+Mallorca-DUC is the digital upconverter of one transmit channel of an RF-sampling transceiver. It takes two complex bands (A and B), one sample of each in every four cycles of the core clock, equalizes each band and cancels its image and DAC-zone foldback in the other with a coupled 2x2 complex FIR, interpolates each band by four in two halfband stages, places each band with its own NCO, sums the two bands and interpolates the sum by four. The DAC bus carries four complex samples in every cycle of the core clock. The block, `duc`, is hardened flat in ASAP7 with four 256x64 SRAMs that hold 128 coefficient sets. The transceiver holds four copies, one for each transmit channel.
+
+One layout serves two speed grades. The core clock of each is the converter's sample rate divided by eight, and the layout is closed at 1.25 GHz and signed off at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Speed grade
+     - `clk` period
+     - Band inputs
+     - DAC bus
+     - Converter
+   * - 1.25 GHz
+     - 800 ps
+     - 312.5 MS/s
+     - 5 GS/s
+     - 10 GS/s
+   * - 1.125 GHz
+     - 888.9 ps
+     - 281.25 MS/s
+     - 4.5 GS/s
+     - 9 GS/s
+
+Figures in `clk` cycles hold at both grades, except where the text gives one for each.
 
 This page is the specification. The ports, the register map and the order rules of the register port are in the interface document (Mallorca-DUC interface). The faults found in review and the tests that cover them are in the review table (Mallorca-DUC design review).
 
@@ -257,7 +280,7 @@ Clocks, resets and crossings
      - Domain
    * - `clk`
      - `clk`
-     - 1.125 GHz, 100 MHz in shift
+     - 1.25 GHz or 1.125 GHz by speed grade, 100 MHz in shift
      - 27 ps, 8 ps
      - datapath, register file, SRAMs
    * - `reg_clk`
@@ -266,7 +289,7 @@ Clocks, resets and crossings
      - 200 ps, 8 ps
      - register port bridge
 
-The two clocks are asynchronous. The register port bridge, a four-phase handshake, carries every crossing but one. The request level goes to the core through a two-flop synchronizer while address, write flag and write data are held stable. The acknowledge level returns the same way with read data held stable. Control and status registers live in the core domain. The one other crossing is the register port reset, which enters a two-flop synchronizer in the core domain so that it can clear the DAC format together with the core reset. Each crossing is bounded by `set_max_delay -ignore_clock_latency` with `set_false_path -hold`.
+The two clocks are asynchronous. The register port bridge, a four-phase handshake, carries every crossing but one. The request level goes to the core through a two-flop synchronizer while address, write flag and write data are held stable. The acknowledge level returns the same way with read data held stable. Control and status registers live in the core domain. The one other crossing is the register port reset, which enters a two-flop synchronizer in the core domain so that it can clear the DAC format together with the core reset. Each crossing is bounded by `set_max_delay -ignore_clock_latency` at one `clk` period of the speed grade (800 ps or 888.9 ps), with `set_false_path -hold`.
 
 Each domain has its own reset input (`rst_n` for `clk`, `reg_rst_n` for `reg_clk`). Each is asserted asynchronously into a two-flop reset synchronizer and released through it. The synchronizer's output then passes through two plain flops, and only the second drives the synchronous resets, the blocking of accesses and the reset term of the clock gate enables. Every flop in a domain therefore sees the assertion in the same cycle. In the core domain the logic is reset at the third rising edge after `rst_n` falls and leaves reset at the fifth rising edge after `rst_n` rises, which is the first edge of slot phase 0 at which inputs are accepted. The DAC bus is muted during reset and for `FILL_CYCLES` cycles from that fifth edge. The logic behind the synchronizers is reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
 
@@ -276,7 +299,7 @@ The core side of the register handshake is not reset with the core. Its acknowle
 
 A register port reset alone clears the bridge and keeps every register of the core domain. A request in flight may or may not have been performed. The bridge leaves reset waiting for the core's acknowledge level to fall, so that no stale acknowledge completes the next request, and it acknowledges nothing while in reset.
 
-`DAC_FORMAT` and the format in effect are cleared only while both resets are asserted. The port reset is passed into the core domain through a two-flop synchronizer, and both registers are cleared at every rising edge of `clk` that ends a cycle in which the core is in reset and the synchronized port reset is asserted. As after a strobe, the muted bus takes the cleared format one edge after the registers. In the `reg_clk` domain the port reset is asserted from the second rising edge after `reg_rst_n` falls. It reaches the core domain two `clk` edges later, or three when the synchronizer's first flop resolves late. After `rst_n` rises, the core stays in reset for at least three more `clk` cycles. The two reset pins must therefore be asserted together for at least two `reg_clk` cycles (13.3 ns, or 15 `clk` cycles), in whichever order they fall and rise. In `test_mode` the reset synchronizers are bypassed and the core leaves reset two edges earlier, so the overlap must be two `reg_clk` cycles and two `clk` cycles. A shorter overlap may or may not clear the format. The power-up order in the interface document meets this.
+`DAC_FORMAT` and the format in effect are cleared only while both resets are asserted. The port reset is passed into the core domain through a two-flop synchronizer, and both registers are cleared at every rising edge of `clk` that ends a cycle in which the core is in reset and the synchronized port reset is asserted. As after a strobe, the muted bus takes the cleared format one edge after the registers. In the `reg_clk` domain the port reset is asserted from the second rising edge after `reg_rst_n` falls. It reaches the core domain two `clk` edges later, or three when the synchronizer's first flop resolves late. After `rst_n` rises, the core stays in reset for at least three more `clk` cycles. The two reset pins must therefore be asserted together for at least two `reg_clk` cycles (13.3 ns), in whichever order they fall and rise. That is 17 `clk` cycles at 1.25 GHz and 15 at 1.125 GHz. In `test_mode` the reset synchronizers are bypassed and the core leaves reset two edges earlier, so the overlap must be two `reg_clk` cycles and two `clk` cycles. A shorter overlap may or may not clear the format. The power-up order in the interface document meets this.
 
 Clock gating
 ------------
@@ -298,7 +321,25 @@ One clock tree serves every register, the clock gates and the four SRAMs from a 
 Timing budget
 -------------
 
-At the slow corner (SS, 0.63 V, 100 C) the 888.9 ps period less 27 ps of uncertainty, 5% derates, clock-to-output, setup and skew leaves about 700 ps of logic and wire in a stage, and synthesis aims at 85% of the period. Port budgets count from the mean clock arrival at the registers. An input path has about 460 ps from the pin to the first register, and an output path 417 ps, of which the DAC register's clock-to-output takes about 130 ps. The SRAMs have only a typical view, so they are derated by 10%, and their read data is registered beside their pins. No multicycle path is used.
+At the slow corner (SS, 0.63 V, 100 C) the period less 27 ps of uncertainty, 5% derates, clock-to-output, setup and skew leaves the time in the table for the logic and wire of a stage. Port budgets count from the mean clock arrival at the registers. The port delays do not scale with the clock, so a port path loses the whole difference between the periods. The DAC register's clock-to-output takes about 130 ps of the output path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at SS
+     - 1.25 GHz
+     - 1.125 GHz
+   * - Logic and wire in a stage
+     - about 620 ps
+     - about 700 ps
+   * - Input path, pin to first register
+     - about 373 ps
+     - about 460 ps
+   * - Output path, last register to pin
+     - about 328 ps
+     - about 417 ps
+
+The layout is synthesized with the 1.25 GHz constraints, and synthesis aims at 85% of that period (680 ps). The SRAMs have only a typical view, so they are derated by 10%, and their read data is registered beside their pins. No multicycle path is used.
 
 The block is flat, so there is no hierarchy to time flat, and its sign-off timing is the whole timing of the block.
 

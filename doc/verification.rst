@@ -6,14 +6,15 @@ The top-level testbench, `duc_tb` in tb/duc_tb.sv, drives `duc` at its pins and 
 Running the testbench
 ---------------------
 
-Each run is one set of vectors in tests/cases/, which tests/gen_cases.py writes from the model. Regenerate them after you change the model or the generator, and commit the result::
+Each run is one set of vectors in tests/cases/, which tests/gen_cases.py writes from the model. Each speed grade has its own set, because the vectors hold the `clk` half period and the model maps `reg_clk` edges to core cycles by it. The runs of the 1.125 GHz grade have the names in the table below, and those of the 1.25 GHz grade add `_1g25` to them (`test=workload_1g25`). Regenerate both sets after you change the model or the generator, and commit the result::
 
    python3 tests/gen_cases.py
    python3 tests/gen_cases.py --check
 
-The second command exits with 1 if a committed file differs from what the generator would write. The sign-off command runs every run listed in design.json, from the project's root, and adds `+period_ns` last::
+The second command exits with 1 if a committed file of either grade is missing or differs from what the generator would write. `--period-ns 0.8` or `--period-ns 0.88889` limits either command to one grade. The sign-off command runs every run listed in the design description of its configuration, from the project's root, and adds the first clock's period as `+period_ns` last. design.json lists the 1.125 GHz runs and design_1g25.json the 1.25 GHz runs::
 
    signoff run signoff/duc.toml --only design,bench
+   signoff run signoff/duc_1g25.toml --only design,bench
 
 Release 1.2 adds `DAC_FORMAT` by a patch, not in rtl/ (Mallorca-DUC plan, DAC format). The RTL in rtl/ is the frozen base, and design.json lists its eleven runs. `make eco-source` applies eco/dac_format.patch to a copy of rtl/, model/, tests/ and design.json under build/eco/src/, where the model and the generator know the new bit, every case is written again and `test=dac_format` is the twelfth run. The copy's design description, build/eco/design.json, names each case by its path from tests/cases/ of the project's root, because the testbench opens its files there::
 
@@ -27,7 +28,7 @@ You can also build the testbench by hand with Verilator (`--binary --timing`, to
 Timing of the testbench
 -----------------------
 
-The half period of `clk` is `+period_ns` / 2 rounded to a whole picosecond, which is 444 ps for 0.88889 ns, and edge 0 falls at one half period. Line `c` of the stimulus is applied at the falling edge before edge `c`, so edge `c` samples it, and the DAC bus is checked at the falling edge after edge `c`. `reg_clk` has a period of 6666 ps with its first rising edge at 111 ps, so no `reg_clk` edge falls on a `clk` edge. The vectors are made for these edge times, and a run stops at once if `+period_ns` gives another half period.
+The half period of `clk` is `+period_ns` / 2 rounded to a whole picosecond, which is 444 ps for 0.88889 ns and 400 ps for 0.8 ns, and edge 0 falls at one half period. Line `c` of the stimulus is applied at the falling edge before edge `c`, so edge `c` samples it, and the DAC bus is checked at the falling edge after edge `c`. `reg_clk` has a period of 6666 ps with its first rising edge at 111 ps, so no `reg_clk` edge falls on a `clk` edge at either grade. The vectors are made for these edge times, and a run stops at once if `+period_ns` gives another half period.
 
 The host side of the register port changes its outputs just after a `reg_clk` edge. The generator maps each access to the core cycle at which it is performed, using the interface's verification timing. The bridge takes a request at the next `reg_clk` edge, or at the first edge after it leaves a port reset. `j` is the first `clk` edge after that, and the access is performed at `j + 2`.
 
@@ -115,9 +116,9 @@ Every run starts by resetting both domains, writes one or two coefficient sets t
 Limits
 ------
 
-The register port allows one access at a time, and accesses that follow each other are performed about 35 core cycles apart at best, and 60 in these runs. A load takes `LOAD_CYCLES` (5) cycles, so no access that follows a set index write can meet its load. The first three order rules of the interface (loader and window access on one SRAM, window write during a load, set index during a load) are therefore not reached at the pins, and `test=load_race` performs its window accesses just after the load. A strobe during a load is reached, because the strobe is a pin. For the same reason no run places a strobe while an earlier update's NCO words still wait, since the next update cannot be armed within `NCO_LATENCY` (21) cycles.
+The register port allows one access at a time, and accesses that follow each other are performed at least six `reg_clk` cycles apart, because the bridge takes a request only after the acknowledge of the last one has fallen. That is about 45 core cycles at 1.125 GHz and 50 at 1.25 GHz. These runs start accesses eight `reg_clk` cycles apart, which is about 60 and 67 core cycles. A load takes `LOAD_CYCLES` (5) cycles, so no access that follows a set index write can meet its load. The first three order rules of the interface (loader and window access on one SRAM, window write during a load, set index during a load) are therefore not reached at the pins, and `test=load_race` performs its window accesses just after the load. A strobe during a load is reached, because the strobe is a pin. For the same reason no run places a strobe while an earlier update's NCO words still wait, since the next update cannot be armed within `NCO_LATENCY` (21) cycles.
 
-A run judges nothing before the first core reset has acted, and it writes every SRAM word that it loads, so its outcome does not depend on the power-up state of the flops or the memories. `DAC_FORMAT` and the format in effect are cleared only while both resets overlap, which in every run's power-up happens first at edge 17, so `dac_data` is compared from cycle 18 on. Until then bit 15 of each word depends on the power-up state of those two registers. The release 1.1 vectors, which compare those cycles, fail on the RTL with `DAC_FORMAT` from some random starts. A flop whose asynchronous reset pin is low from time zero sees no falling edge in simulation, so the synchronizer may act one edge late, and the DAC bus is not compared at the first reset edge. At power-up the bridge's request flop is random until the port reset acts. Each run therefore holds `rst_n` low until that reset has cleared the request and the cleared level has passed the synchronizer, so that the core never performs a request that no host made. This is shorter than the order that the interface asks of a host (`rst_n` held until `reg_rst_n` has been asserted for four `reg_clk` cycles), and the two resets still overlap for nine `clk` edges (17 to 25), which clear `DAC_FORMAT`.
+A run judges nothing before the first core reset has acted, and it writes every SRAM word that it loads, so its outcome does not depend on the power-up state of the flops or the memories. `DAC_FORMAT` and the format in effect are cleared only while both resets overlap, which in every run's power-up happens first at edge 19 at 1.25 GHz and at edge 17 at 1.125 GHz, so `dac_data` is compared from cycle 20 or 18 on. Until then bit 15 of each word depends on the power-up state of those two registers. The release 1.1 vectors, which compare those cycles, fail on the RTL with `DAC_FORMAT` from some random starts. A flop whose asynchronous reset pin is low from time zero sees no falling edge in simulation, so the synchronizer may act one edge late, and the DAC bus is not compared at the first reset edge. At power-up the bridge's request flop is random until the port reset acts. Each run therefore holds `rst_n` low until that reset has cleared the request and the cleared level has passed the synchronizer, so that the core never performs a request that no host made. This is shorter than the order that the interface asks of a host (`rst_n` held until `reg_rst_n` has been asserted for four `reg_clk` cycles), and the two resets still overlap for nine `clk` edges (19 to 27 at 1.25 GHz, 17 to 25 at 1.125 GHz), which clear `DAC_FORMAT`.
 
 No run lets a band's FIR output clamp within `BAND_FILL_CYCLES` after that band is enabled while the other band keeps the DAC bus live. There the reference model leaves `SAT_FIR` clear, because it counts a band's clamps only under its sum mask, while the design sets it. The specification does not decide between the two, so the check is left out until it does. The read data that comes with the acknowledge of a write is not defined by the interface and is not checked.
 

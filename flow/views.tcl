@@ -8,8 +8,15 @@ set view_dir $::env(VIEW_DIR)
 read_db $out_dir/$::env(VIEW_SOURCE).odb
 read_spef $out_dir/$::env(VIEW_PARASITICS)
 set ::clock_tree_built 1
-read_constraints $view_dir/duc_views.sdc
-puts "views: $corners corner"
+read_constraints $::env(VIEW_SDC)
+puts "views: $corners corner, $::env(VIEW_SDC)"
+
+# Write one grade's constraints in a session of their own
+if {$::env(VIEW_WRITE) eq "sdc"} {
+  write_sdc $view_dir/written_$::env(VIEW_GRADE).sdc
+  puts "views: wrote $view_dir/written_$::env(VIEW_GRADE).sdc"
+  exit
+}
 
 # Record the mean register clock arrival of the corner
 set suffix [dict get {slow ss fast ff} $corners]
@@ -23,9 +30,8 @@ close $arrival_file
 write_timing_model -corner $corners -library_name duc_$suffix $view_dir/written_$suffix.lib
 puts "views: wrote $view_dir/written_$suffix.lib"
 
-# Write the abstract and the constraints once
+# Write the abstract once
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/written.lef
-  write_sdc $view_dir/written.sdc
-  puts "views: wrote $view_dir/written.lef and written.sdc"
+  puts "views: wrote $view_dir/written.lef"
 }

@@ -179,7 +179,7 @@ def timing(args, folder, side, corner, lib=None):
     suffix = CORNERS[corner]
     environment = dict(os.environ, PORT_SIDE=side, PORT_CORNER=corner, VIEW_DIR=args.views,
                        VIEW_LEF=args.lef or f"{args.views}/duc.lef", VIEW_LIB=lib or f"{args.views}/duc_{suffix}.lib",
-                       VIEW_SDC=f"{args.views}/duc.sdc", BLOCK_SDC=args.block_sdc,
+                       VIEW_SDC=args.view_sdc, BLOCK_SDC=args.block_sdc,
                        TOP_NETLIST=f"{folder}/duc_top.v", PORT_TIMING=f"{folder}/{side}_{suffix}.csv",
                        FLOW_DIR=os.path.abspath("flow"), BUILD_DIR=os.path.abspath(args.build),
                        BLOCK_DB=os.path.abspath(f"{args.build}/{args.source}.odb"),
@@ -258,6 +258,7 @@ def main():
     parser.add_argument("--build", default="build/flow")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--block-sdc", default="constraints/func.sdc")
+    parser.add_argument("--view-sdc", help="the grade's hand-off constraints (default: the views' duc.sdc)")
     parser.add_argument("--lef", help="an abstract other than the views' own")
     parser.add_argument("--source", choices=sorted(PARASITICS), default="recovered",
                         help="the database that the views were written from, timed flat")
@@ -268,7 +269,8 @@ def main():
     parser.add_argument("--table", help="write the worst differences as CSV")
     args = parser.parse_args()
     args.layout = os.environ.get("LAYOUT_COMMAND", "")
-    folder = f"{args.views}/check"
+    args.view_sdc = args.view_sdc or f"{args.views}/duc.sdc"
+    folder = f"{args.views}/check_{os.path.splitext(os.path.basename(args.view_sdc))[0]}"
     os.makedirs(folder, exist_ok=True)
     netlist = args.netlist or f"{args.build}/{args.source}.v"
     def_file = args.def_file or f"{args.build}/{args.source}.def"
@@ -279,7 +281,7 @@ def main():
         if not os.path.exists(path):
             sys.exit(f"check_views: missing {path}")
     config = settings(args.config)
-    args.unclocked = set() if args.abstract_only else unclocked_ports(f"{args.views}/duc.sdc")
+    args.unclocked = set() if args.abstract_only else unclocked_ports(args.view_sdc)
 
     if args.self_test:
         faults = f"{folder}/faults"

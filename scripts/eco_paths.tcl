@@ -22,7 +22,12 @@ read_verilog $::env(DESIGN_NETLIST)
 link_design duc
 read_spef $::env(DESIGN_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# Take the grade that DESIGN_SDC names, the 1.25 GHz one by default
+if {[info exists ::env(DESIGN_SDC)]} {
+  read_sdc $::env(DESIGN_SDC)
+} else {
+  read_sdc constraints/func_1g25.sdc
+}
 puts "eco_paths: $::env(DESIGN_NETLIST) with $::env(DESIGN_SPEF) at $corner, functional mode"
 
 # Find the spare cells that the ECO rewired: any input off the tie cells

@@ -119,7 +119,8 @@ def write_sdc(args):
         sys.exit("handoff_views: no port budget found")
 
     header = [
-        "# Mallorca-DUC hand-off constraints, written by 'make views' (flow/views.tcl, scripts/handoff_views.py)",
+        f"# Mallorca-DUC hand-off constraints, {args.grade} speed grade, written by 'make views' (flow/views.tcl,",
+        "# scripts/handoff_views.py)",
         "# The block's budgets count from the mean arrival of each clock at its registers. Here they count from the",
         "# clock pins: setup budgets with the SS mean arrival, hold budgets with the FF one.",
     ]
@@ -145,5 +146,6 @@ sdc.add_argument("input")
 sdc.add_argument("output")
 sdc.add_argument("--slow-arrival", required=True)
 sdc.add_argument("--fast-arrival", required=True)
+sdc.add_argument("--grade", required=True)
 args = parser.parse_args()
 {"lef": write_lef, "lib": write_lib, "sdc": write_sdc}[args.kind](args)

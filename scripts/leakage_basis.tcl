@@ -207,7 +207,12 @@ if {[info exists ::env(DESIGN_NETLIST)]} {
 
   # Read the constraints because the clocks and the case analysis set the duties
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  # Take the grade that DESIGN_SDC names, the 1.25 GHz one by default
+  if {[info exists ::env(DESIGN_SDC)]} {
+    read_sdc $::env(DESIGN_SDC)
+  } else {
+    read_sdc constraints/func_1g25.sdc
+  }
   puts "leakage_basis: $::env(DESIGN_NETLIST) at $corner"
 
   # Trace every cell that drives a clock net from the clock ports

@@ -19,7 +19,12 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_verilog $::env(DESIGN_NETLIST)
 link_design duc
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# Take the grade that DESIGN_SDC names, the 1.25 GHz one by default
+if {[info exists ::env(DESIGN_SDC)]} {
+  read_sdc $::env(DESIGN_SDC)
+} else {
+  read_sdc constraints/func_1g25.sdc
+}
 puts "spare_load: $::env(DESIGN_NETLIST) at $corner"
 
 # Add up the spare cells' leakage on the power check's basis, and the whole design's beside it

@@ -65,6 +65,12 @@ scheme = "qualified"
 from = ["bridge.request_write", "bridge.request_address", "bridge.request_write_data", "core_port.acknowledge_read_data"]
 reason = "held stable while the request or acknowledge level crosses, and used only once that level is synchronized"
 
+# Port reset into the core domain, for the DAC format clear
+[[crossing]]
+scheme = "synchroniser"
+from = ["port_reset_pipeline.reset"]
+reason = "the port reset level, a register of reg_clk, reaches the core through a two-flop synchronizer and only clears the DAC format while the core reset is asserted too"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -80,3 +86,9 @@ reason = "in test mode the tester drives both resets past the synchronizers and 
 
 [power]
 mode = "func"
+
+# Leakage at TT, on the power check's own basis, does not depend on the clock, so one goal holds the
+# database in every configuration of both grades. The four SRAMs take 0.516 mW of it.
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.600

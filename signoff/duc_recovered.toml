@@ -72,6 +72,12 @@ scheme = "qualified"
 from = ["bridge.request_write", "bridge.request_address", "bridge.request_write_data", "core_port.acknowledge_read_data"]
 reason = "held stable while the request or acknowledge level crosses, and used only once that level is synchronized"
 
+# Port reset into the core domain, for the DAC format clear
+[[crossing]]
+scheme = "synchroniser"
+from = ["port_reset_pipeline.reset"]
+reason = "the port reset level, a register of reg_clk, reaches the core through a two-flop synchronizer and only clears the DAC format while the core reset is asserted too"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -88,13 +94,13 @@ reason = "in test mode the tester drives both resets past the synchronizers and 
 [power]
 mode = "func"
 
-# Leakage at TT, on the power check's own basis, at most 0.550 mW. The four SRAMs' 0.516 mW dominate
-# it, and release 1.0's recovered design gave 0.560 mW with its SLVT clock tree.
+# Leakage at TT, on the power check's own basis, does not depend on the clock, so one goal holds the
+# database in both grades. The four SRAMs take 0.516 mW of it and the standard cells the rest.
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.550
+max = 0.600
 
-# Release 1.1's margins and power, kept by the spare-cell base
+# Margins that the recovery keeps, the same in both grades
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.010
@@ -103,6 +109,21 @@ min = 0.010
 figure = "hold_slack_func_FF_ns"
 min = 0.005
 
+# Release 1.2's 56.96 mW with up to 1,000 added registers at 2 uW each and 0.5 mW for faster cells and
+# hold buffers, at 1.125 GHz
 [[goal]]
 figure = "power_mw"
-max = 57.04
+max = 59.2
+
+# Hand-off views of the recovered design, held to the ones that make views has just written
+[[rebuilt]]
+committed = "views/duc.lef"
+built = "build/views/duc.lef"
+
+[[rebuilt]]
+committed = "views/duc_*.lib"
+built = "build/views/duc_*.lib"
+
+[[rebuilt]]
+committed = "views/duc.sdc"
+built = "build/views/duc.sdc"

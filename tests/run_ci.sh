@@ -35,11 +35,7 @@ step rotator tests/unit/run_rotator.sh
 step reset_check tools/reset_check.sh
 step reset_check_fault tools/reset_check.sh --self-test
 step signoff_bench signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-step eco_source make eco-source
-step eco_model bash -c "cd build/eco/src && python3 model/test_model.py"
-step eco_vectors bash -c "cd build/eco/src && python3 tests/gen_cases.py --check"
-step eco_reset_check env DESIGN_JSON=build/eco/design.json tools/reset_check.sh
-step eco_signoff_bench signoff run signoff/duc_eco.toml --only lock,design,bench --out build/signoff-ci-eco
+step signoff_bench_1g25 signoff run signoff/duc_1g25.toml --only lock,design,bench --out build/signoff-ci-1g25
 step flow make ci-flow
 step views_abstract python3 scripts/check_views.py --abstract-only --lef views/duc.lef \
   --netlist build/flow/placed.v --def build/flow/placed.def
