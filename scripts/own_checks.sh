@@ -19,7 +19,7 @@ check() {
   shift 2
   if ! "$@" > "$log" 2>&1; then
     status=1
-    echo "own_checks: $1 FAILED, log in $log"
+    echo "own_checks: FAIL, see $log"
   fi
   grep -E "$pattern" "$log" || { status=1; echo "own_checks: no verdict in $log"; }
 }
