@@ -66,6 +66,10 @@ set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arri
 set target [expr {$mean - $::env(SRAM_CLOCK_OFFSET)}]
 puts [format "cts: registers of clk at %.1f ps on average, SRAM clock pins aimed at %.1f ps" $mean $target]
 
+# Estimate the SRAMs' own leaves on M5 as well. The timer takes them for signal nets, whose
+# platform estimate made their wires 7 to 15 ps slower than routed, so the pins came out early.
+set_wire_rc -signal -layer M5
+
 # Give each SRAM a leaf driver of its own. An SRAM clock pin loads a leaf as much as some 50
 # registers, so it gets a buffer sized for it, tapped from the branch whose arrival puts the pin
 # the stated offset ahead of the registers.
@@ -146,6 +150,10 @@ foreach ram $rams {
   set_dont_touch [get_nets [$net getName]]
   incr index
 }
+
+# Restore the platform's estimate of signal wires
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # Route the whole trunk of both trees at double spacing, with the rule that the tree builder gives
 # its upper levels. Trunk nets are long and each carries the edge of a whole branch, so coupling on
