@@ -32,7 +32,7 @@ export SDC_FILE := $(CURDIR)/$(FLOW_SDC)
 export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
 .PHONY: all synth floorplan scan place timing check-floorplan check-floorplan-faults check-routed-faults \
-  equiv early ci ci-flow cts global-route route final picture signoff signoff-base recover signoff-recovered views \
+  check-density equiv early ci ci-flow cts global-route route final picture signoff signoff-base recover signoff-recovered views \
   eco spare-picture \
   commit-views clean-flow clock-picture
 
@@ -84,6 +84,10 @@ timing: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk
 
+# Density beside the keep-out, where the composite halfbands are placed
+check-density: place
+	python3 scripts/placement_density.py --def $(BUILD)/placed.def
+
 # Each planted fault must fail the floorplan check
 check-floorplan-faults: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk --faults $(BUILD)/faults
@@ -104,7 +108,7 @@ early: place
 	signoff run -j $(THREADS) signoff/duc.toml --early $(BUILD)/placed.def --out build/signoff-early
 
 # Flow checks of a landing
-ci-flow: place equiv early check-floorplan check-floorplan-faults
+ci-flow: place equiv early check-floorplan check-floorplan-faults check-density
 
 # Every check of a landing
 ci:

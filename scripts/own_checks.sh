@@ -32,6 +32,9 @@ echo "own_checks: $stage database into $out"
 # Floorplan, keep-out, pin sides and layers
 check floorplan.log "FAIL|passed" python3 scripts/check_floorplan.py --def $build/$stage.def --config flow/config.mk --routed
 
+# Density beside the keep-out
+check density.log "^placement_density: (band|densest|PASS|FAIL)" python3 scripts/placement_density.py --def $build/$stage.def
+
 # Clock tree at both corners, with the 1.25 GHz constraints
 for corner in SS FF; do
   check clock_tree_$corner.log "^clock_tree:" env CORNER=$corner DESIGN_NETLIST=$build/$stage.v \
