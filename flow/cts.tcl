@@ -66,8 +66,9 @@ set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arri
 set target [expr {$mean - $::env(SRAM_CLOCK_OFFSET)}]
 puts [format "cts: registers of clk at %.1f ps on average, SRAM clock pins aimed at %.1f ps" $mean $target]
 
-# Estimate the SRAMs' own leaves on M5 as well. The timer takes them for signal nets, whose
-# platform estimate made their wires 7 to 15 ps slower than routed, so the pins came out early.
+# Estimate the SRAMs' own leaves on M5 as well. The timer takes them for signal nets, and the
+# platform's signal estimate put the pins 7 to 15 ps later than this one, so routed they came out
+# early.
 set_wire_rc -signal -layer M5
 
 # Give each SRAM a leaf driver of its own. An SRAM clock pin loads a leaf as much as some 50
