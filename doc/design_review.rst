@@ -171,3 +171,43 @@ them) was reviewed in the same way before the work began.
      - minor
      - The specification states the cycle at which the bus changes code, and the model follows it.
      - ``test=dac_format``, bit-exact against the model around aligned and realigning strobes
+
+The 1.25 GHz speed grade for release 2.0
+----------------------------------------
+
+The plan for release 2.0 (one layout closed at 1.25 GHz that also signs off at 1.125 GHz, in
+release 1.2's footprint) was reviewed in the same way before the work began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - One set of vectors fails one grade's testbench. The testbench compares the half period that it is given (400 ps at 800 ps) with the one in each vector file's header (444 ps), prints the mismatch and fails, and the generator maps register-clock edges to core cycles by the core period. Every run of ``duc_1g25`` (bench, gate simulation, power) fails with the 1.125 GHz vectors, and ``duc`` fails with vectors made at 400 ps.
+     - serious
+     - Each grade has its own design description with its period (``design.json``, ``design_1g25.json``), its own vectors from a generator that takes the period (``tests/gen_cases.py``), and its own run names (``NAME_1g25`` at 1.25 GHz), twelve runs a grade. The testbench is unchanged.
+     - ``signoff run --only lock,design,bench`` on both grades and the vector check over both sets in CI; the power workload of ``duc_1g25_recovered`` at 800 ps (runs 021, 022)
+   * - 27
+     - The energy goal could not pay for the registers that the plan expected. Release 1.0's 57.04 mW plus 2%, scaled to 1.25 GHz, is 64.65 mW against 63.23 mW for release 1.2 at 1.25 GHz, which leaves 1.42 mW, while one to three points of added scan flops (575 to 1,727 flops) cost some 1.2 to 6.4 mW.
+     - serious
+     - The power goals derive from release 1.2 and a cap of 1,000 added registers at about 2 uW each, with 0.5 mW for faster cells and hold buffers: 65.8 mW at 1.25 GHz and 59.2 mW at 1.125 GHz. A register beyond the cap must be paid for by a saving elsewhere.
+     - ``power_mw`` in ``duc_1g25_recovered`` and ``duc_recovered``; the registers added, counted in run 020
+   * - 28
+     - The two grades' goals conflicted on one database. Release 1.2's recovered configuration holds leakage at 0.550 mW, and leakage at TT does not depend on the clock, so a database at 0.57 mW would pass one grade's configuration and fail the other's.
+     - serious
+     - One leakage goal, 0.600 mW in the sign-off power check, holds the database in all four configurations, and each recovered configuration has its own power goal. Release 1.2 stays the 9 GS/s block of lowest power at its commit.
+     - ``leakage_power_mw`` in all four configurations, ``power_mw`` in both recovered ones, ``scripts/vt_leakage.tcl`` at TT and SS (runs 021, 022)
+   * - 29
+     - Moving the swap and the resync with every added stage breaks a retune. A gain-correction stage after the rotators' input leaves ``NCO_LATENCY`` unchanged, so moving the resync turns the set's first sample by the old word, and moving the swap by one edge takes tap 0 from the old set and taps 1 to 3 from the new.
+     - medium
+     - Control follows a stage by its place. The swap moves only for a stage ahead of the FIR's tap-select register, ``NCO_LATENCY`` and the resync only for a stage between the FIR's input and the rotators' input, and the sum and DAC latencies, ``dac_valid``, the mute fill and the band fill for every stage. The first placement at 800 ps met the trial's bound, so no stage was added and no latency moved (run 020).
+     - ``test=retune`` and ``test=load_race``, bit-exact against the model at both grades
+   * - 30
+     - The top level's IR share no longer holds. The integration notes gave the block 0.75% and the top level 1.25% of the 2% limit. At the 1.25 GHz current the block's drop rises, and a top grid sized for 1.25% with four blocks' current up by some 13% reads about 1.42%, over 2% in all.
+     - medium
+     - The integration notes issue the split again at the 1.25 GHz current, with the block's measured drop, and ask the top level to repeat its IR analysis with four blocks at the new power.
+     - ``ir_drop_pct`` in ``duc_1g25_recovered``, the split in the integration notes (runs 021, 022)

@@ -313,11 +313,13 @@ and output. A script finds the spares by name (``spare_<column>_<row>_<kind>``),
 Timing budget
 -------------
 
-At the slow corner (SS, 0.63 V, 100 C) the 888.9 ps period less 27 ps of setup uncertainty leaves
-862 ps, from which the 5% derates on cells and wires, the clock-to-output and setup of the flops
-and the skew must come. Synthesis aims at 85% of the period, about 756 ps, which left 44 ps of
-setup slack after placement where 90% left none. Port budgets
-count from the mean clock arrival at the registers, so the insertion delay cancels.
+The layout is closed at 1.25 GHz and signed off at 1.125 GHz as well. At the slow corner (SS,
+0.63 V, 100 C) the 800 ps period less 27 ps of setup uncertainty leaves 773 ps, from which the 5%
+derates on cells and wires, the clock-to-output and setup of the flops and the skew must come.
+Synthesis aims at 85% of the period, 680 ps, as it aimed at 756 ps of the 888.9 ps period, where
+90% had left no setup slack after placement. Port budgets count from the mean clock arrival at the
+registers, so the insertion delay cancels, and they do not shrink with the clock, so the figures
+below lose the 88.9 ps between the periods at 1.25 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -327,10 +329,10 @@ count from the mean clock arrival at the registers, so the insertion delay cance
      - Left inside the block
    * - ``band_*``, ``frame_strobe`` to the first register
      - 400 ps
-     - about 460 ps
+     - about 373 ps at 1.25 GHz, 460 ps at 1.125 GHz
    * - DAC register to ``dac_*``
      - 445 ps
-     - about 417 ps, of which the register takes about 130 ps
+     - about 328 ps at 1.25 GHz, 417 ps at 1.125 GHz, of which the register takes about 130 ps
    * - ``reg_*`` inputs to the bridge
      - 3,300 ps
      - about 3,170 ps at 6,667 ps
@@ -339,7 +341,7 @@ count from the mean clock arrival at the registers, so the insertion delay cance
      - about 3,170 ps
    * - Bridge crossings, either way
      - none
-     - at most 888.89 ps, ignoring clock latency
+     - at most one ``clk`` period of the grade (800 or 888.89 ps), ignoring clock latency
    * - ``rst_n``, ``reg_rst_n`` to the reset synchronizers
      - none
      - at most 600 ps

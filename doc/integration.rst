@@ -1,12 +1,12 @@
 Mallorca-DUC integration
 ========================
 
-This page is for the owner of the top level that places the four `duc` blocks of the transceiver. It covers the hand-off views, the block's edges, keep-out and supplies, its clocks and resets, and the budgets that the top must keep. The ports and registers are in the interface document (Mallorca-DUC interface).
+This page is for the owner of the top level that places the four `duc` blocks of the transceiver. It covers the hand-off views, the block's edges, keep-out and supplies, its clocks and resets, and the budgets that the top must keep. Release 2.0 is one layout for two speed grades: a `clk` of 1.25 GHz for the 10 GS/s converter and of 1.125 GHz for the 9 GS/s one. Its outline, pins, keep-out, SRAM places and power grid are release 1.2's, so it takes release 1.2's place at the top unchanged. Its latencies in `clk` cycles are release 1.2's at both grades. The ports and registers are in the interface document (Mallorca-DUC interface).
 
 Hand-off views
 --------------
 
-The views come from the ECO'd layout of release 1.2, the recovered layout with `DAC_FORMAT` added on spare cells by a metal-only ECO, which is signed off as `duc_eco`. `make views` writes them into build/views/. The abstract, the two timing models and the constraints of release 1.2 are committed under views/, and the sign-off check `rebuilt` holds each of them to the one that `make views` has just written. GDS, netlist and parasitics are not committed, and `make views` builds them.
+The views come from the recovered layout of release 2.0, closed at 1.25 GHz and signed off as `duc_1g25_recovered` at 1.25 GHz and as `duc_recovered` at 1.125 GHz. `make views` writes them into build/views/. One abstract and one timing model for each corner serve both grades, because their arcs do not depend on the period, and each grade has its own constraints. The abstract, the two timing models and both sets of constraints are committed under views/, and the sign-off check `rebuilt` of each grade's recovered configuration holds the abstract, the models and that grade's constraints to the ones that `make views` has just written. GDS, netlist and parasitics are not committed, and `make views` builds them.
 
 .. list-table::
    :header-rows: 1
@@ -14,28 +14,28 @@ The views come from the ECO'd layout of release 1.2, the recovered layout with `
    * - File
      - Contents
    * - `duc.gds`
-     - layout after leakage recovery and the ECO, merged with the kit's cells, SRAM cells left as black boxes
+     - layout after leakage recovery, merged with the kit's cells, SRAM cells left as black boxes
    * - `duc.lef` (committed)
      - abstract, 181.71 x 122.58 um, class BLOCK, signal pins on M4 (west and east) and M5 (north and south), supply pins on M9
    * - `duc_ss.lib`, `duc_ff.lib` (committed)
      - timing models at SS and FF, each written in a session with one corner loaded, from constraints without driving cells
-   * - `duc.sdc` (committed)
-     - the block's constraints on its ports alone, with the budgets counted from the clock pins
+   * - `duc_1g25.sdc`, `duc.sdc` (committed)
+     - the block's constraints on its ports alone at 1.25 GHz and at 1.125 GHz, with the budgets counted from the clock pins
    * - `duc.v`
-     - routed netlist after the ECO
+     - routed netlist after leakage recovery
    * - `duc.spef`
      - parasitics of the routed layout
 
-The timing models hold nominal delays. Apply the 5% OCV derate of `duc.sdc` to the block's instance as to the top's own cells, and the model then times every port as the flat block does. The SRAM's view is typical only, so every figure through an SRAM is an estimate.
+The timing models hold nominal delays. Apply the 5% OCV derate of the grade's constraints to the block's instance as to the top's own cells, and the model then times every port as the flat block does. The SRAM's view is typical only, so every figure through an SRAM is an estimate.
 
 Reading the views at a top level
 --------------------------------
 
-`make signoff` runs scripts/check_views.py after the ECO'd design's sign-off. It reads the technology LEF, the abstract and one timing model into a top level (`duc_top`) that instantiates the block and brings every port out under its own name, applies `duc.sdc`, and takes the worst setup and hold slack of each port to each clock. It does the same on the flat ECO'd block with its parasitics (`--source eco`, the database that the views come from), one corner a session, and compares the two. It also holds the abstract to the floorplan: its size equals the die, every port is a pin on its planned edge and layer, VDD and VSS are pins on M9, M1 to M7 are obstructed, and M1 to M5 are open over the keep-out. With `--self-test` it moves one pin from M4 to M6 and lengthens one setup arc by 40 ps, and each of those must fail. CI runs the abstract part on the committed `duc.lef` against the placed floorplan.
+`make signoff` runs scripts/check_views.py for each grade after the recovered design's sign-off. It reads the technology LEF, the abstract and one timing model into a top level (`duc_top`) that instantiates the block and brings every port out under its own name, applies the grade's constraints (`duc_1g25.sdc` or `duc.sdc`), and takes the worst setup and hold slack of each port to each clock. It does the same on the flat recovered block with its parasitics and the grade's block constraints, one corner a session, and compares the two. It also holds the abstract to the floorplan: its size equals the die, every port is a pin on its planned edge and layer, VDD and VSS are pins on M9, M1 to M7 are obstructed, and M1 to M5 are open over the keep-out. With `--self-test` it moves one pin from M4 to M6 and lengthens one setup arc by 40 ps, and each of those must fail. CI runs the abstract part on the committed `duc.lef` against the placed floorplan.
 
-The tolerance is 2 ps on each port check. Both sides read the same constraints, so a difference in slack is a difference in the setup or hold requirement of an input, or in the clock to output of an output. The model looks its arcs up in tables of input slew and output load, which the flat timing computes at the exact load, so interpolation between the table's load points (2.3, 5.8 and 46 fF around the 5 fF load) gives differences of a few tenths of a picosecond. 2 ps is three times the worst one seen (0.48 ps in release 1.0, 0.38 ps in release 1.1, 0.65 ps in release 1.2) and 0.2% of the core period. The reset bounds ignore the clock latency, but the model's arcs already contain it, so for `rst_n` and `reg_rst_n` the script adds the early clock arrival at the capturing register to the flat slack before it compares.
+The tolerance is 2 ps on each port check. Both sides read the same constraints, so a difference in slack is a difference in the setup or hold requirement of an input, or in the clock to output of an output. The model looks its arcs up in tables of input slew and output load, which the flat timing computes at the exact load, so interpolation between the table's load points (2.3, 5.8 and 46 fF around the 5 fF load) gives differences of a few tenths of a picosecond. 2 ps is three times the worst one seen (0.48 ps in release 1.0, 0.38 ps in release 1.1, 0.65 ps in release 1.2, 0.54 ps in release 2.0) and a quarter of 1% of the core period. The reset bounds ignore the clock latency, but the model's arcs already contain it, so for `rst_n` and `reg_rst_n` the script adds the early clock arrival at the capturing register to the flat slack before it compares.
 
-.. list-table:: Worst difference of each kind of port check, model minus flat block (run 018)
+.. list-table:: Worst difference of each kind of port check at 1.25 GHz, model minus flat block (run 021)
    :header-rows: 1
 
    * - Corner
@@ -48,59 +48,61 @@ The tolerance is 2 ps on each port check. Both sides read the same constraints, 
    * - SS
      - input setup
      - 134
-     - `reg_wdata[27]`
-     - 3064.09
-     - 3064.08
-     - -0.01
+     - `reg_we`
+     - 3060.85
+     - 3060.86
+     - +0.01
    * - SS
      - input hold
      - 132
      - `scan_in[9]`
-     - 17.08
-     - 17.08
+     - 19.93
+     - 19.93
      - 0.00
    * - SS
      - output setup
      - 179
      - `scan_out[1]`
-     - 139.74
-     - 139.09
-     - -0.65
+     - 114.02
+     - 113.48
+     - -0.54
    * - SS
      - output hold
      - 179
-     - `scan_out[6]`
-     - 166.12
-     - 165.88
-     - -0.24
+     - `scan_out[7]`
+     - 179.20
+     - 178.90
+     - -0.30
    * - FF
      - input setup
      - 134
-     - `reg_rst_n`
-     - 562.79
-     - 562.80
-     - 0.01
+     - `reg_wdata[15]`
+     - 3094.98
+     - 3094.97
+     - -0.01
    * - FF
      - input hold
      - 132
      - `scan_in[9]`
-     - 26.98
-     - 26.98
+     - 28.64
+     - 28.64
      - 0.00
    * - FF
      - output setup
      - 179
-     - `scan_out[0]`
-     - 365.07
-     - 364.71
-     - -0.36
+     - `dac_valid`
+     - 274.01
+     - 273.67
+     - -0.34
    * - FF
      - output hold
      - 179
-     - `dac_data[18]`
-     - 42.02
-     - 41.87
-     - -0.15
+     - `scan_out[14]`
+     - 63.89
+     - 63.75
+     - -0.14
+
+At 1.125 GHz every worst port and every difference is the same, and only the output setup slacks are larger, by the 88.9 ps between the periods (202.91 ps at SS and 362.90 ps at FF in the flat block).
 
 Edges and keep-out
 ------------------
@@ -114,7 +116,20 @@ Supplies and IR drop
 
 Signals inside the block use M1 to M7, so the top may route over the block only on M8 and M9, between the block's straps. VDD and VSS are vertical M9 straps, 1.6 um wide at a pitch of 10.8 um, and are the block's supply pins. Horizontal M8 straps of the same width and pitch lie under them and are obstructions in the abstract. Connect the top's grid to every M9 strap.
 
-Static IR drop inside the block is 0.75% of the supply at the typical corner with its straps fed ideally (run 015, before and after recovery, and the same in runs 017 and 018). The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps have 1.25% of the supply to spend.
+Static IR drop inside the block, with its straps fed ideally, follows its current. At 1.25 GHz the recovered block draws 62.6 mW on the sign-off's workload and drops 0.82% of the supply (5.76 mV at 0.7 V), against 0.75% at release 1.2's 57.0 mW (run 021). The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps now have 1.18% of the supply to spend, not the 1.25% that release 1.2's notes gave. At 1.25 GHz each of the four blocks draws about 10% more current than release 1.2's at 1.125 GHz. Repeat the top level's IR analysis with four blocks at 62.6 mW each and hold its drop to 1.18%.
+
+.. list-table:: IR drop split at the 1.25 GHz current
+   :header-rows: 1
+
+   * - Level
+     - Share of the 2% limit
+     - Basis
+   * - Block, measured
+     - 0.82%
+     - sign-off's static analysis at 62.6 mW, straps fed ideally (run 021)
+   * - Top level's grid and bumps
+     - 1.18%
+     - the rest of the limit, with four blocks at 62.6 mW each
 
 Clocks and resets
 -----------------
@@ -123,7 +138,7 @@ Every arrival in this section is the mean over the registers of the midpoint bet
 the late arrival of the rising edge, with the 5% derates, which is how the port budgets count, and
 it names its corner and whether a sharp edge or the sign-off's BUFx4 drives the clock pin.
 
-.. list-table:: Mean clock arrival at the registers (runs 018 and 019, the ECO'd design)
+.. list-table:: Mean clock arrival at the registers (run 021, the recovered design, both grades)
    :header-rows: 1
 
    * - Clock
@@ -131,31 +146,31 @@ it names its corner and whether a sharp edge or the sign-off's BUFx4 drives the 
      - FF, sharp edge at the pin
      - SS, BUFx4 driving the pin
      - FF, BUFx4 driving the pin
-     - Release 1.1, SS and FF, sharp edge
+     - Release 1.2, SS and FF, sharp edge
    * - `clk`
-     - 177.7 ps
-     - 113.8 ps
-     - 206.4 ps
-     - 125.2 ps
-     - 184.4 ps, 118.1 ps
+     - 184.2 ps
+     - 116.8 ps
+     - 207.8 ps
+     - 126.2 ps
+     - 177.7 ps, 113.8 ps
    * - `reg_clk`
-     - 48.3 ps
-     - 30.8 ps
-     - 60.8 ps
-     - 36.3 ps
-     - 48.7 ps, 31.2 ps
+     - 49.2 ps
+     - 31.7 ps
+     - 63.5 ps
+     - 37.8 ps
+     - 48.3 ps, 30.8 ps
 
 The first two columns are the insertion delay that the timing models hold, and the next two are
-those of the block's sign-off, whose ports are driven by a BUFx4. The tree of `clk` was built again
-for release 1.2's base, with the spare flops among its sinks, and arrives 6.7 ps earlier at SS and
-4.3 ps earlier at FF than release 1.1's: balance the top's tree to these figures. The ECO changed no
-clock net. The input and DAC registers are clocked within 6 ps of the mean. The four SRAMs are
-clocked about 30 ps ahead of the registers at SS and about 17 ps ahead at FF, inside the block, and
-the models already hold that. The register port clock `reg_clk` is asynchronous to `clk`. Give each
-`duc` instance's clock pins the same arrival in the top's tree, since the DAC buses of the four
-blocks meet at the converter interface.
+those of the block's sign-off, whose ports are driven by a BUFx4. The arrivals do not depend on the
+grade. The tree of `clk` was built again for release 2.0 and arrives 6.5 ps later at SS and 3.0 ps
+later at FF than release 1.2's: balance the top's tree to these figures. The input and DAC
+registers are clocked within 7 ps of the mean. The four SRAMs are clocked 31 to 37 ps ahead of the
+registers at SS and 14 to 20 ps ahead at FF, inside the block, and the models already hold that.
+The register port clock `reg_clk` is asynchronous to `clk`. Give each `duc` instance's clock pins
+the same arrival in the top's tree, since the DAC buses of the four blocks meet at the converter
+interface.
 
-Port budgets count from the mean arrival, as the neighbouring blocks' do. `duc.sdc` counts them from the clock pins instead, so that they apply to the timing models: each setup budget moves by the SS mean arrival and each hold budget by the FF one.
+Port budgets count from the mean arrival, as the neighbouring blocks' do, and are the same in picoseconds at both grades, because the neighbours' clock-to-output and the channel's wire do not shrink with the clock. A port path therefore loses the whole difference between the periods at 1.25 GHz. `duc_1g25.sdc` and `duc.sdc` count the budgets from the clock pins instead, so that they apply to the timing models: each setup budget moves by the SS mean arrival and each hold budget by the FF one. The two files differ only in the period of `clk` and in the bound of the register port's crossings, which is one `clk` period of the grade (800 ps or 888.9 ps).
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -163,23 +178,23 @@ Port budgets count from the mean arrival, as the neighbouring blocks' do. `duc.s
    * - Ports
      - Clock
      - From the mean arrival (max, min)
-     - In duc.sdc, from the clock pin (max, min)
+     - In duc_1g25.sdc and duc.sdc, from the clock pin (max, min)
    * - `band_*`, `frame_strobe`, `scan_in[15:0]`
      - `clk`
      - input 400 ps, 0 ps
-     - input 577.7 ps, 113.8 ps
+     - input 584.2 ps, 116.8 ps
    * - `dac_*`, `scan_out[15:0]`
      - `clk`
      - output 445 ps, 0 ps
-     - output 267.3 ps, -113.8 ps
+     - output 260.8 ps, -116.8 ps
    * - `reg_req`, `reg_we`, `reg_addr`, `reg_wdata`, `scan_in[16]`
      - `reg_clk`
      - input 3300 ps, 0 ps
-     - input 3348.3 ps, 30.8 ps
+     - input 3349.2 ps, 31.7 ps
    * - `reg_ack`, `reg_rdata`, `scan_out[16]`
      - `reg_clk`
      - output 3300 ps, 0 ps
-     - output 3251.7 ps, -30.8 ps
+     - output 3250.8 ps, -31.7 ps
    * - `rst_n`, `reg_rst_n`
      - none
      - 600 ps into the reset synchronizers, no hold
@@ -187,7 +202,7 @@ Port budgets count from the mean arrival, as the neighbouring blocks' do. `duc.s
 
 Hold `rst_n` asserted until `reg_rst_n` has been asserted for at least four `reg_clk` cycles at power-up. Each reset may then be released or asserted alone.
 
-The two resets must overlap at power-up, because only that clears `DAC_FORMAT` (bit 3 of `CONTROL`) and the format in effect. Either reset alone keeps both, so that a converter in offset binary keeps its mid-scale code through a core reset and the mute after it. The port reset reaches the core through a two-flop synchronizer, and the plan (Mallorca-DUC plan, Clocks, resets and crossings) derives the shortest overlap: both pins asserted together for two `reg_clk` cycles (13.3 ns). The order above gives four. Before that overlap both registers, and so bit 15 of every word of `dac_data`, are unknown.
+The two resets must overlap at power-up, because only that clears `DAC_FORMAT` (bit 3 of `CONTROL`) and the format in effect. Either reset alone keeps both, so that a converter in offset binary keeps its mid-scale code through a core reset and the mute after it. The port reset reaches the core through a two-flop synchronizer, and the plan (Mallorca-DUC plan, Clocks, resets and crossings) derives the shortest overlap: both pins asserted together for two `reg_clk` cycles (13.3 ns, which is 17 `clk` cycles at 1.25 GHz and 15 at 1.125 GHz). The order above gives four. Before that overlap both registers, and so bit 15 of every word of `dac_data`, are unknown.
 
 Enable the converter's output in this order:
 
@@ -204,4 +219,4 @@ In shift mode (`test_mode` and `scan_en` high, both clocks at 100 MHz) the block
 Spare cells
 -----------
 
-The base layers hold 33 clusters of 17 RVT spare cells for a later metal-only ECO, on a grid of 7 columns and 5 rows (pitch 25.34 x 23.65 um), so that every register has a cluster within 17.1 um. Each cluster holds two scan flops, inverters and buffers of two sizes, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AO22, AOI22, OAI22 and two tie cells, with inputs tied low and outputs open. Cells are named `spare_<column>_<row>_<kind>`, column 0 at the west edge and row 0 at the south edge, and doc/floorplan.rst lists a cluster and shows the grid in doc/spare_cells.png. Release 1.2's ECO used 28 of the 561 cells, in clusters 2_2, 2_3, 2_4, 3_4 and 6_1 to 6_4, and named its four flops after their RTL registers. The spare flops sit on the scan chains with their data tied, so an ECO that uses one rewires only its data input and output, and the chains stay balanced.
+The base layers hold 33 clusters of 17 RVT spare cells for a later metal-only ECO, on a grid of 7 columns and 5 rows (pitch 25.34 x 23.65 um), so that every register has a cluster within 17.2 um. Each cluster holds two scan flops, inverters and buffers of two sizes, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AO22, AOI22, OAI22 and two tie cells, with inputs tied low and outputs open. Cells are named `spare_<column>_<row>_<kind>`, column 0 at the west edge and row 0 at the south edge, and doc/floorplan.rst lists a cluster and shows the grid in doc/spare_cells.png. Release 2.0 uses none of them. The spare flops sit on the scan chains with their data tied, so an ECO that uses one rewires only its data input and output, and the chains stay balanced.

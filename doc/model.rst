@@ -102,7 +102,7 @@ A clamp counts only if the DAC bus is live in its cycle. A clamp in a band's own
 DAC format
 ----------
 
-The model in model/ is the frozen base's, which has no `DAC_FORMAT`. Release 1.2's model, with the port reset pin, the two registers and the results above, is model/duc_model.py in the copy that `make eco-source` patches (Mallorca-DUC verification, Running the testbench).
+The model in model/ holds `DAC_FORMAT`, with the port reset pin, the two registers and the results above, since release 2.0.
 
 `DAC_FORMAT` takes bit 3 of a `CONTROL` write from the cycle in which the write is performed. The format in effect is loaded at every update point `U` with `DAC_FORMAT` as held in cycle `U - 1`, so a write performed at `U` waits for the next strobe. The DAC register applies the format held before each edge, after the mute, so the bus changes code at `U + 1`. At a realigning strobe the bus is therefore muted in the old zero code at `U` and in the new one from `U + 1`.
 

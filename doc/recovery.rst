@@ -190,11 +190,13 @@ design is held to the same limits, and names its own files: the recovered DEF an
 synthesized netlist of the base design. Its ``[frozen]`` table compares the recovered DEF with
 ``build/flow/final.def`` and allows only changes of cell size or threshold. Every cell must keep
 its place, and the pins, the outline and the wires and vias on M1 to M9 must stay as they are. A
-goal holds the leakage at TT, as the power check computes it, to at most 0.550 mW, below the
-0.560 mW of release 1.0's recovered design.
+goal holds the leakage at TT, as the power check computes it, to at most 0.600 mW in every
+configuration since release 2.0 (0.550 mW up to release 1.2, below the 0.560 mW of release 1.0's
+recovered design).
 
-Goals of ``signoff/duc_recovered.toml`` also hold release 1.1's margins and power: setup at least
-+10 ps at SS, hold at least +5 ps at FF and ``power_mw`` at most 57.04 mW.
+Goals of ``signoff/duc_recovered.toml`` and ``signoff/duc_1g25_recovered.toml`` also hold the
+margins, setup at least +10 ps at SS and hold at least +5 ps at FF, and the power of each grade:
+``power_mw`` at most 59.2 mW at 1.125 GHz and 65.8 mW at 1.25 GHz (57.04 mW up to release 1.2).
 
 Release 1.2
 -----------
@@ -208,3 +210,16 @@ metal-only ECO that adds ``DAC_FORMAT`` (run 018) swaps no threshold, so the ECO
 mix, and its leakage reads 0.540 mW at TT and 0.735 mW at SS. A larger guard for the ECO's margins
 was not needed: the recovered base signs off with +13.9 ps of setup and +9.7 ps of hold, and the ECO
 keeps both.
+
+Release 2.0
+-----------
+
+Release 2.0's recovery runs with the same rules and guards on the layout closed at 1.25 GHz, and
+judges its guards with the 1.25 GHz constraints, so the +10 ps kept at SS holds at both grades.
+The 89 ps less period leaves fewer cells with room: before recovery the base has RVT 72.7%, LVT
+20.6% and SLVT 6.7% of 55,881 cells, with 0.569 mW of leakage at TT and 0.921 mW at SS; after it
+RVT 79.0%, LVT 16.2% and SLVT 4.8%, with 0.559 mW at TT and 0.860 mW at SS (run 021, SRAMs
+included). One goal, ``leakage_power_mw`` at most 0.600 mW, holds the database in all four
+configurations, because leakage at TT does not depend on the clock, and the power check gives
+0.571 mW for the base and 0.561 mW for the recovered design. The recovered design signs off with
++14.1 ps of setup at SS and +9.3 ps of hold at FF at 1.25 GHz.

@@ -16,12 +16,7 @@ The second command exits with 1 if a committed file of either grade is missing o
    signoff run signoff/duc.toml --only design,bench
    signoff run signoff/duc_1g25.toml --only design,bench
 
-Release 1.2 adds `DAC_FORMAT` by a patch, not in rtl/ (Mallorca-DUC plan, DAC format). The RTL in rtl/ is the frozen base, and design.json lists its eleven runs. `make eco-source` applies eco/dac_format.patch to a copy of rtl/, model/, tests/ and design.json under build/eco/src/, where the model and the generator know the new bit, every case is written again and `test=dac_format` is the twelfth run. The copy's design description, build/eco/design.json, names each case by its path from tests/cases/ of the project's root, because the testbench opens its files there::
-
-   make eco-source
-   signoff run signoff/duc_eco.toml --only design,bench
-
-Everything below that speaks of `DAC_FORMAT`, its cycles and `test=dac_format` applies to the copy.
+`DAC_FORMAT`, which release 1.2 added by a metal-only ECO, is part of rtl/ since release 2.0, and `test=dac_format` is the twelfth run of each grade.
 
 You can also build the testbench by hand with Verilator (`--binary --timing`, top `duc_tb`, the RTL files of design.json and the testbench files) and run it from the project's root with `+test=NAME +period_ns=0.88889`. Each run prints its progress every 4,096 cycles and ends with BENCH PASS or BENCH FAIL. A mismatch is reported with `$error`, giving the cycle, the expected value and the value seen. A run stops after ten errors. The runs in design.json raise the simulator's error limit, so the last line stays the verdict. The same runs pass on the synthesized netlist with the kit's cell models, built with `--x-initial unique --x-assign unique`, from random starts (`+verilator+rand+reset+2` with several seeds) and from all ones (`+verilator+rand+reset+1`).
 
@@ -125,7 +120,7 @@ No run lets a band's FIR output clamp within `BAND_FILL_CYCLES` after that band 
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off command left the seven survivors below with the first ten runs. Each was repeated in simulation and followed to the pins. Two are now killed, by `test=test_mode` and by the random data between valids. The other five change nothing that the ports show under any input that the interface allows, and they stay listed here. With all eleven runs, 28 of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic are caught, and the runs reach every line and branch of the RTL. On the RTL with `DAC_FORMAT`, the twelve runs give the same counts, with the same five survivors, and reach all 577 lines and 177 branches. Three of that draw fall in the new logic (the `CONTROL` match of the bit's write enable, the synchronized port reset stuck at 0, and one bit of the DAC register's XOR inverted), and `test=dac_format` catches all three.
+The mutant check of the sign-off command left the seven survivors below with the first ten runs. Each was repeated in simulation and followed to the pins. Two are now killed, by `test=test_mode` and by the random data between valids. The other five change nothing that the ports show under any input that the interface allows, and they stay listed here. With the twelve runs of the 1.125 GHz grade on the RTL with `DAC_FORMAT`, 28 of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic are caught, with the same five survivors, and the runs reach all 577 lines and 177 branches. Three mutants of that draw fall in the logic of `DAC_FORMAT` (the `CONTROL` match of the bit's write enable, the synchronized port reset stuck at 0, and one bit of the DAC register's XOR inverted), and `test=dac_format` catches all three. The mutant and coverage checks run on the 1.125 GHz grade only, because both grades simulate the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +129,7 @@ The mutant check of the sign-off command left the seven survivors below with the
    * - Mutant
      - Verdict
      - Reason
-   * - coupled_fir.sv:37, bit 13 of band A's second Q history word inverted at the register output
+   * - coupled_fir.sv:38, bit 13 of band A's second Q history word inverted at the register output
      - not observable
      - The register's hold path feeds the inverted bit back, so the stored bit toggles in every cycle and reads correctly in phases 1 and 3, the only cycles in which the FIR reads that word and the history shifts. A wrong value is shifted on only after a slot of odd length, which only a realign from phase 1 or the first slot after a core reset gives. Both mute the DAC bus and the saturation flags for `FILL_CYCLES` (192), and the wrong sample has left the datapath about 130 cycles after it enters.
    * - reset_sync.sv:25, the test mode bypass of the port reset stuck asserted
