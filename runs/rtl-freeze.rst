@@ -28,3 +28,20 @@ floorplan script prints the figures below for the frozen netlist (build/flow/flo
      - 22,274 um2
    * - Utilization with every flop at its scan flop's area
      - 54.2% at the floorplan, 56.0% routed (run 010)
+
+Release 2.0
+-----------
+
+Release 2.0 takes the RTL again, because it is new base layers. ``DAC_FORMAT`` moved from release
+1.2's patch into rtl/ at commit 4e4987d, and the trial at 1.25 GHz (run 020) met its bound with no
+pipeline register added, so the RTL of release 2.0 is frozen at that commit. The outline, pins,
+keep-out, SRAM places and power grid are release 1.2's and do not change. The floorplan script
+gives, for the netlist synthesized at 800 ps:
+
+.. code-block:: text
+
+   floorplan: cells 8593.7 um2 with 11049 flops at scan area, macros 2809.0 um2
+   floorplan: core 177.390 x 118.260 um, die 181.710 x 122.580 um, utilization 54.4%
+
+From here on, a change to the RTL of release 2.0 needs a reason from a report, a review or a
+failing test, and is recorded here with its commit.
