@@ -77,3 +77,13 @@ An empty field was not measured at that stage.
    * - 019
      - ``019-release.rst``: the release run of version 1.2 from a fresh clone, its worst paths, and
        the DRC draws on its GDS
+   * - 020
+     - ``020-trial-1g25.rst``: the trial at 1.25 GHz, whose first placement met the trial's bound
+       with no pipeline register, and the RTL freeze of release 2.0
+   * - 021
+     - ``021-full-flow.rst``: the layout of release 2.0 closed at 1.25 GHz, the SRAM clock taps
+       estimated on M5, the density beside the keep-out, and the sign-off of all four
+       configurations against release 1.2
+   * - 022
+     - ``022-release.rst``: the release run of version 2.0 from a fresh clone, its worst paths, its
+       memory peak, and the DRC draws on its GDS
