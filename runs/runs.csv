@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 019,2026-12-21,b9ea6a6,signoff,13.9,0.0,21.4,0,0,11782,54860
 020,2026-12-21,4e4987d,place,-15.7,-125.8,8.5,,,11719.0,53967
 021,2026-12-21,58c4f92,signoff,14.1,0.0,9.3,0,0,11979.4,55881
+022,2026-12-22,35b7f97,signoff,14.1,0.0,9.3,0,0,11979.4,55881

@@ -1,0 +1,152 @@
+022 Release 2.0
+===============
+
+Run 022 is the release run of version 2.0. It was made at commit 35b7f97, from a fresh clone with an
+empty build folder, by one command::
+
+   make signoff RELEASE=1
+
+That rebuilt the layout from its RTL to GDS at 1.25 GHz, signed off the routed base at both grades
+side by side (`signoff run --release signoff/duc_1g25.toml` and `signoff/duc.toml`, seven threads
+each), ran the project's own checks on it, ran the leakage recovery, wrote the hand-off views, and
+signed off the recovered design at both grades side by side (`signoff/duc_1g25_recovered.toml` and
+`signoff/duc_recovered.toml`), followed by the own checks and the reading of each grade's views at a
+top level. The run took 60 minutes and ended with exit status 0.
+
+Memory use peaked at 36.4 GiB of the machine's 47.2 GiB (77%), as the used memory that
+`free -m` gave every five seconds, while the base pair of sign-off runs ran together. A first
+attempt at the same commit, with five DRC draws of two threads each beside it, used all of the
+machine's memory while the base pair ran, and the kernel stopped the sign-off of `duc`; it is not a
+record. Run 022 had the machine to itself, and the DRC draws below ran after it.
+
+The sign-off command refuses `--record` together with `--release`, so each configuration's record
+check compared the release run's figures with those recorded by run 021 in runs/signoff.csv (commit
+35b7f97). All 18 figures of each lay within 2% (``record``: 18 of 18 items passed in each).
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS duc_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS duc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS duc_1g25_recovered: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS duc_recovered: 31 passed; not applicable: antenna, levels, faults
+
+``frozen`` and ``rebuilt`` passed in both recovered configurations: the recovery changed only
+thresholds, and the committed abstract, timing models and each grade's constraints equal those
+that the run wrote. The routed and recovered DEFs and netlists are byte for byte those of run 021,
+and the recovered GDS is identical to run 021's apart from its time stamps (compared with
+KLayout's ``LayoutDiff``, which reports the routed and the recovered GDS as different). The release
+run's figures are therefore run 021's: at 1.25 GHz setup +28.5 ps routed and +14.1 ps recovered at
+SS, hold +9.3 ps at FF, 62.56 mW; at 1.125 GHz +117.4 and +103.0 ps, 57.69 mW.
+
+Worst paths of the hand-off at 1.25 GHz
+---------------------------------------
+
+.. list-table:: Setup at SS, `func`, clock `clk`, `duc_1g25_recovered`
+   :header-rows: 1
+
+   * - Startpoint
+     - Endpoint
+     - Slack
+     - Unit
+   * - `halfband_1.filter.pre_sum[4][5]`
+     - `halfband_1.filter.stage[0][4][23]`
+     - 14.1 ps
+     - halfband 1, pre-adder into the first adder level
+   * - `rotator_b.stage[3].u_stage.z_out[1]`
+     - `rotator_b.stage[4].u_stage.z_out[23]`
+     - 14.1 ps
+     - CORDIC rotator of band B, angle of micro-rotation 4
+   * - `halfband_2_b.filter_i.pre_sum[1][2]`
+     - `halfband_2_b.filter_i.stage[0][1][13]`
+     - 14.3 ps
+     - halfband 2 of band B, pre-adder into the first adder level
+   * - `halfband_1.filter.pre_sum[4][1]`
+     - `halfband_1.filter.stage[0][4][21]`
+     - 14.7 ps
+     - halfband 1, pre-adder into the first adder level
+   * - `rotator_b.start_z[23]`
+     - `rotator_b.stage[0].u_stage.x_out[17]`
+     - 14.7 ps
+     - CORDIC rotator of band B, first micro-rotation
+
+These sit at the recovery's setup guard: the recovery swapped cells back to RVT until the worst
+paths reached it. The paths from `reg_clk` into `clk`, timed by their maximum delay of one `clk`
+period, hold +98.1 ps at worst (`bridge.request_address[15]` to
+`core_port.acknowledge_read_data[15]`).
+
+.. list-table:: Hold at FF, `func`, `duc_1g25_recovered`
+   :header-rows: 1
+
+   * - Startpoint
+     - Endpoint
+     - Slack
+     - Unit
+   * - `fir.subfilter_bb.first_combined`
+     - `fir.subfilter_bb.active_taps[75]` (SI)
+     - 9.3 ps
+     - coupled FIR, scan chain
+   * - `reg_wdata[22]` (input port)
+     - `bridge.request_write_data[22]` (D)
+     - 9.7 ps
+     - register port bridge, on `reg_clk`
+   * - `reg_wdata[2]` (input port)
+     - `bridge.request_write_data[2]` (D)
+     - 9.8 ps
+     - register port bridge, on `reg_clk`
+   * - `fir.subfilter_ab.sum_q[0]`
+     - `fir.subfilter_ab.combined_q[4]` (SI)
+     - 9.9 ps
+     - coupled FIR, scan chain
+   * - `reg_wdata[29]` (input port)
+     - `bridge.request_write_data[29]` (D)
+     - 9.9 ps
+     - register port bridge, on `reg_clk`
+
+Hold repair stopped at its margin, which sets these slacks. Hold does not depend on the period, so
+the 1.125 GHz configuration has the same paths.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   check_floorplan: 77 passed, 0 failed
+   placement_density: densest bin 66.5% (composite.* 39.1%) at x 150, y 30 um, limit 80%
+   clock_tree: SRAM loader.g_memory[0].u_sram.u_macro at 193.5 ps, -31.6 ps from the mean, within -30 +/- 10 ps
+   clock_tree: SRAM loader.g_memory[2].u_sram.u_macro at 188.2 ps, -37.0 ps from the mean, within -30 +/- 10 ps
+   clock_tree: insertion delay 236.8 ps (budget 250), skew of clk over registers 18.1 ps (budget 25, aim 20)
+   clock_tree: 196 port registers, furthest +3.9 ps from the mean (capture.input_q[0][8]$_DFF_P_), target 30
+   clock_tree: 511 cells drive clock nets, RVT 10, LVT 501, SLVT 0
+   clock_tree: insertion delay 143.1 ps (budget 250), skew of clk over registers 15.4 ps (budget 25, aim 20)
+   ndr_spacing: PASS
+   hold_buffers: 1183 hold buffers, 61 of them ahead of SRAM inputs, 1122 elsewhere
+   spare_cells: PASS, 0 failed
+   vt_leakage: 55881 cells, RVT 79.0%, LVT 16.2%, SLVT 4.8%
+   vt_leakage: leakage at TT 0.5590 mW
+   vt_leakage: leakage at SS 0.8600 mW
+   scan check: PASS
+   reset check: PASS
+   check_views: PASS
+   check_views: PASS
+   check_views: self-test: a pin moved to M6 fails
+   check_views: self-test: a setup arc 40 ps longer fails
+   own_checks: PASS on the recovered database
+
+These are the lines of the recovered design, with the reset check from the routed one; the second
+``insertion delay`` line is at FF, and the two ``check_views`` lines are the 1.25 GHz and the
+1.125 GHz constraints. Before recovery the Vt mix was RVT 72.7%, LVT 20.6%, SLVT 6.7%, with
+0.569 mW at TT and 0.921 mW at SS.
+
+DRC beyond the sampled windows
+------------------------------
+
+The DRC deck runs on 50 of the die's 247 windows of 10 um in each run, chosen by a draw that
+favours the windows with more signal wires. Both recovered configurations drew the same 50 windows
+of the hand-off GDS in run 022 and found no marker beyond a stock block's. `--seed` draws on the
+same GDS (`signoff run -j 2 signoff/duc_1g25_recovered.toml --only drc --seed N --out FOLDER`,
+each in its own folder, on a copy of the build identical apart from the GDS's time stamps) added
+31, 32 and 17 windows at seeds 1 to 3, 130 distinct windows in all, with no marker beyond a stock
+block's (`scripts/drc_windows.py`). Further draws follow.
