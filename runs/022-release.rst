@@ -145,8 +145,94 @@ DRC beyond the sampled windows
 
 The DRC deck runs on 50 of the die's 247 windows of 10 um in each run, chosen by a draw that
 favours the windows with more signal wires. Both recovered configurations drew the same 50 windows
-of the hand-off GDS in run 022 and found no marker beyond a stock block's. `--seed` draws on the
-same GDS (`signoff run -j 2 signoff/duc_1g25_recovered.toml --only drc --seed N --out FOLDER`,
-each in its own folder, on a copy of the build identical apart from the GDS's time stamps) added
-31, 32 and 17 windows at seeds 1 to 3, 130 distinct windows in all, with no marker beyond a stock
-block's (`scripts/drc_windows.py`). Further draws follow.
+of the hand-off GDS in run 022 and found no marker beyond a stock block's. After run 022, `--seed`
+draws ran on the same GDS, seven at a time on two cores each, each in its own folder
+(`signoff run -j 2 signoff/duc_1g25_recovered.toml --only drc --seed N --out FOLDER`), on a copy of
+the build that is identical to run 022's apart from the GDS's time stamps. Seeds 1 to 3 ran during
+the first, stopped attempt of the release and finished; the draws begun beside the second were
+stopped and are not counted. Every draw passed with no marker beyond a stock block's.
+`scripts/drc_windows.py` counts the distinct windows by the extent of each window's cut of the GDS:
+
+.. list-table:: Windows that each draw added
+   :header-rows: 1
+
+   * - Draws
+     - Windows not in an earlier draw
+   * - release draw
+     - 50
+   * - seeds 1 to 8
+     - 31, 32, 17, 9, 11, 9, 11, 6
+   * - seeds 9 to 16
+     - 6, 1, 4, 4, 3, 2, 2, 2
+   * - seeds 17 to 24
+     - 2, 2, 1, 0, 1, 2, 0, 0
+
+The 25 draws covered 208 distinct windows of the 247. The stopping rule of eight draws in a row
+that add none was not met: seeds 23 and 24 added none, but seed 22 added two. The draws were
+stopped after seed 24 to leave time to land the release, so the search is open. 39 windows stay
+unchecked. The cause is the draw, which weights a window by its signal wires: the unchecked ones
+hold a median of 27 points where a routed signal wire starts, against 4,600 in the checked ones
+(counted from the recovered DEF). Of the 39, 23 lie over an SRAM (five of them also at the die's
+edge), which the deck reads as a black box of LEF pins, so that only the wires over it count; three
+lie in the monitor keep-out, which holds no cell and no wire below M6; twelve lie along the die's
+edges; and one lies among the logic (9,5, with 750 wire points). The map marks each checked window
+with # (or + where it holds no via and is placed by its small shapes), north at the top, and the
+list gives each unchecked window, named column,row from the south-west corner:
+
+.. code-block:: text
+
+   ..+.+###.####.###.#
+   ##...##############
+   ##...##############
+   ##...##############
+   ###################
+   ###################
+   ##################.
+   #########.#########
+   ###################
+   ##...##############
+   ##...##############
+   ##...############..
+   #.....######.....+.
+
+.. code-block:: text
+
+   unchecked 1,0 x 9.6-19.1 y 0.0-9.4 um, 659 wire points, die edge
+   unchecked 2,0 x 19.1-28.7 y 0.0-9.4 um, 24 wire points, g_memory[2], die edge
+   unchecked 3,0 x 28.7-38.3 y 0.0-9.4 um, 27 wire points, g_memory[2], g_memory[3], die edge
+   unchecked 4,0 x 38.3-47.8 y 0.0-9.4 um, 28 wire points, g_memory[3], die edge
+   unchecked 5,0 x 47.8-57.4 y 0.0-9.4 um, 804 wire points, g_memory[3], die edge
+   unchecked 12,0 x 114.8-124.3 y 0.0-9.4 um, 275 wire points, die edge
+   unchecked 13,0 x 124.3-133.9 y 0.0-9.4 um, 80 wire points, die edge
+   unchecked 14,0 x 133.9-143.5 y 0.0-9.4 um, 55 wire points, die edge
+   unchecked 15,0 x 143.5-153.0 y 0.0-9.4 um, 46 wire points, die edge
+   unchecked 16,0 x 153.0-162.6 y 0.0-9.4 um, 73 wire points, die edge
+   unchecked 18,0 x 172.1-181.7 y 0.0-9.4 um, 0 wire points, keep-out, die edge
+   unchecked 2,1 x 19.1-28.7 y 9.4-18.9 um, 46 wire points, g_memory[2]
+   unchecked 3,1 x 28.7-38.3 y 9.4-18.9 um, 54 wire points, g_memory[2], g_memory[3]
+   unchecked 4,1 x 38.3-47.8 y 9.4-18.9 um, 36 wire points, g_memory[3]
+   unchecked 17,1 x 162.6-172.1 y 9.4-18.9 um, 2 wire points, keep-out
+   unchecked 18,1 x 172.1-181.7 y 9.4-18.9 um, 0 wire points, keep-out, die edge
+   unchecked 2,2 x 19.1-28.7 y 18.9-28.3 um, 15 wire points, g_memory[2]
+   unchecked 3,2 x 28.7-38.3 y 18.9-28.3 um, 13 wire points, g_memory[2], g_memory[3]
+   unchecked 4,2 x 38.3-47.8 y 18.9-28.3 um, 27 wire points, g_memory[3]
+   unchecked 2,3 x 19.1-28.7 y 28.3-37.7 um, 34 wire points, g_memory[2]
+   unchecked 3,3 x 28.7-38.3 y 28.3-37.7 um, 13 wire points, g_memory[2], g_memory[3]
+   unchecked 4,3 x 38.3-47.8 y 28.3-37.7 um, 26 wire points, g_memory[3]
+   unchecked 9,5 x 86.1-95.6 y 47.1-56.6 um, 750 wire points, logic
+   unchecked 18,6 x 172.1-181.7 y 56.6-66.0 um, 1729 wire points, die edge
+   unchecked 2,9 x 19.1-28.7 y 84.9-94.3 um, 19 wire points, g_memory[0]
+   unchecked 3,9 x 28.7-38.3 y 84.9-94.3 um, 11 wire points, g_memory[0], g_memory[1]
+   unchecked 4,9 x 38.3-47.8 y 84.9-94.3 um, 129 wire points, g_memory[1]
+   unchecked 2,10 x 19.1-28.7 y 94.3-103.7 um, 2 wire points, g_memory[0]
+   unchecked 3,10 x 28.7-38.3 y 94.3-103.7 um, 2 wire points, g_memory[0], g_memory[1]
+   unchecked 4,10 x 38.3-47.8 y 94.3-103.7 um, 9 wire points, g_memory[1]
+   unchecked 2,11 x 19.1-28.7 y 103.7-113.2 um, 0 wire points, g_memory[0]
+   unchecked 3,11 x 28.7-38.3 y 103.7-113.2 um, 0 wire points, g_memory[0], g_memory[1]
+   unchecked 4,11 x 38.3-47.8 y 103.7-113.2 um, 0 wire points, g_memory[1]
+   unchecked 0,12 x 0.0-9.6 y 113.2-122.6 um, 0 wire points, die edge
+   unchecked 1,12 x 9.6-19.1 y 113.2-122.6 um, 129 wire points, die edge
+   unchecked 3,12 x 28.7-38.3 y 113.2-122.6 um, 0 wire points, g_memory[0], g_memory[1], die edge
+   unchecked 8,12 x 76.5-86.1 y 113.2-122.6 um, 169 wire points, die edge
+   unchecked 13,12 x 124.3-133.9 y 113.2-122.6 um, 62 wire points, die edge
+   unchecked 17,12 x 162.6-172.1 y 113.2-122.6 um, 362 wire points, die edge
