@@ -150,7 +150,10 @@ draws ran on the same GDS, seven at a time on two cores each, each in its own fo
 (`signoff run -j 2 signoff/duc_1g25_recovered.toml --only drc --seed N --out FOLDER`), on a copy of
 the build that is identical to run 022's apart from the GDS's time stamps. Seeds 1 to 3 ran during
 the first, stopped attempt of the release and finished; the draws begun beside the second were
-stopped and are not counted. Every draw passed with no marker beyond a stock block's.
+stopped and are not counted. Seeds 1 to 24 ran before the release landed and seeds 25 to 66 after
+it, on the same copy. Every one of the 66 draws passed with no marker beyond a stock block's
+(``drc``: 3 of 3 items passed in each). The seven draws begun after seed 66 (seeds 67 to 73) stopped
+when the build machine's disk filled, before their deck had run, and are not counted.
 `scripts/drc_windows.py` counts the distinct windows by the extent of each window's cut of the GDS:
 
 .. list-table:: Windows that each draw added
@@ -166,45 +169,52 @@ stopped and are not counted. Every draw passed with no marker beyond a stock blo
      - 6, 1, 4, 4, 3, 2, 2, 2
    * - seeds 17 to 24
      - 2, 2, 1, 0, 1, 2, 0, 0
+   * - seeds 25 to 32
+     - 1, 1, 1, 0, 0, 0, 0, 0
+   * - seeds 33 to 40
+     - 2, 0, 1, 0, 0, 0, 1, 0
+   * - seeds 41 to 48
+     - 0, 0, 0, 0, 0, 0, 0, 0
+   * - seeds 49 to 56
+     - 1, 0, 0, 1, 0, 1, 0, 0
+   * - seeds 57 to 66
+     - 0, 0, 0, 0, 0, 0, 0, 0, 0, 0
 
-The 25 draws covered 208 distinct windows of the 247. The stopping rule of eight draws in a row
-that add none was not met: seeds 23 and 24 added none, but seed 22 added two. The draws were
-stopped after seed 24 to leave time to land the release, so the search is open. 39 windows stay
-unchecked. The cause is the draw, which weights a window by its signal wires: the unchecked ones
-hold a median of 27 points where a routed signal wire starts, against 4,600 in the checked ones
-(counted from the recovered DEF). Of the 39, 23 lie over an SRAM (five of them also at the die's
-edge), which the deck reads as a black box of LEF pins, so that only the wires over it count; three
-lie in the monitor keep-out, which holds no cell and no wire below M6; twelve lie along the die's
-edges; and one lies among the logic (9,5, with 750 wire points). The map marks each checked window
+The stopping rule, eight draws in a row that add none, was first met at seed 47 (seeds 40 to 47).
+The draws already queued went on: seeds 49, 52 and 54 added one window each, and seeds 55 to 66,
+twelve in a row, added none again, where the draws stopped. The 67 draws covered 218 distinct
+windows of the 247; 29 stay unchecked. The cause is the draw, which weights a window by its signal
+wires: the unchecked ones hold a median of 19 points where a routed signal wire starts, against
+4,510 in the checked ones (counted from the recovered DEF), and seven hold none. Of the 29, 19 lie
+over an SRAM (four of them also at the die's edge), which the deck reads as a black box of LEF pins,
+so that only the wires over it count; three lie in the monitor keep-out, which holds no cell and no
+wire below M6; and seven lie along the die's edges, with 0 to 169 wire points. No window among the
+logic is left unchecked: the last one (9,5) was drawn by seed 27. The map marks each checked window
 with # (or + where it holds no via and is placed by its small shapes), north at the top, and the
 list gives each unchecked window, named column,row from the south-west corner:
 
 .. code-block:: text
 
-   ..+.+###.####.###.#
+   ..+.+###.####.#####
    ##...##############
-   ##...##############
-   ##...##############
+   ##+..##############
+   ##..+##############
    ###################
    ###################
-   ##################.
-   #########.#########
+   ###################
+   ###################
    ###################
    ##...##############
-   ##...##############
+   ##..+##############
    ##...############..
-   #.....######.....+.
+   ##...########.#..+.
 
 .. code-block:: text
 
-   unchecked 1,0 x 9.6-19.1 y 0.0-9.4 um, 659 wire points, die edge
    unchecked 2,0 x 19.1-28.7 y 0.0-9.4 um, 24 wire points, g_memory[2], die edge
    unchecked 3,0 x 28.7-38.3 y 0.0-9.4 um, 27 wire points, g_memory[2], g_memory[3], die edge
    unchecked 4,0 x 38.3-47.8 y 0.0-9.4 um, 28 wire points, g_memory[3], die edge
-   unchecked 5,0 x 47.8-57.4 y 0.0-9.4 um, 804 wire points, g_memory[3], die edge
-   unchecked 12,0 x 114.8-124.3 y 0.0-9.4 um, 275 wire points, die edge
    unchecked 13,0 x 124.3-133.9 y 0.0-9.4 um, 80 wire points, die edge
-   unchecked 14,0 x 133.9-143.5 y 0.0-9.4 um, 55 wire points, die edge
    unchecked 15,0 x 143.5-153.0 y 0.0-9.4 um, 46 wire points, die edge
    unchecked 16,0 x 153.0-162.6 y 0.0-9.4 um, 73 wire points, die edge
    unchecked 18,0 x 172.1-181.7 y 0.0-9.4 um, 0 wire points, keep-out, die edge
@@ -215,16 +225,11 @@ list gives each unchecked window, named column,row from the south-west corner:
    unchecked 18,1 x 172.1-181.7 y 9.4-18.9 um, 0 wire points, keep-out, die edge
    unchecked 2,2 x 19.1-28.7 y 18.9-28.3 um, 15 wire points, g_memory[2]
    unchecked 3,2 x 28.7-38.3 y 18.9-28.3 um, 13 wire points, g_memory[2], g_memory[3]
-   unchecked 4,2 x 38.3-47.8 y 18.9-28.3 um, 27 wire points, g_memory[3]
    unchecked 2,3 x 19.1-28.7 y 28.3-37.7 um, 34 wire points, g_memory[2]
    unchecked 3,3 x 28.7-38.3 y 28.3-37.7 um, 13 wire points, g_memory[2], g_memory[3]
    unchecked 4,3 x 38.3-47.8 y 28.3-37.7 um, 26 wire points, g_memory[3]
-   unchecked 9,5 x 86.1-95.6 y 47.1-56.6 um, 750 wire points, logic
-   unchecked 18,6 x 172.1-181.7 y 56.6-66.0 um, 1729 wire points, die edge
    unchecked 2,9 x 19.1-28.7 y 84.9-94.3 um, 19 wire points, g_memory[0]
    unchecked 3,9 x 28.7-38.3 y 84.9-94.3 um, 11 wire points, g_memory[0], g_memory[1]
-   unchecked 4,9 x 38.3-47.8 y 84.9-94.3 um, 129 wire points, g_memory[1]
-   unchecked 2,10 x 19.1-28.7 y 94.3-103.7 um, 2 wire points, g_memory[0]
    unchecked 3,10 x 28.7-38.3 y 94.3-103.7 um, 2 wire points, g_memory[0], g_memory[1]
    unchecked 4,10 x 38.3-47.8 y 94.3-103.7 um, 9 wire points, g_memory[1]
    unchecked 2,11 x 19.1-28.7 y 103.7-113.2 um, 0 wire points, g_memory[0]
@@ -235,4 +240,4 @@ list gives each unchecked window, named column,row from the south-west corner:
    unchecked 3,12 x 28.7-38.3 y 113.2-122.6 um, 0 wire points, g_memory[0], g_memory[1], die edge
    unchecked 8,12 x 76.5-86.1 y 113.2-122.6 um, 169 wire points, die edge
    unchecked 13,12 x 124.3-133.9 y 113.2-122.6 um, 62 wire points, die edge
-   unchecked 17,12 x 162.6-172.1 y 113.2-122.6 um, 362 wire points, die edge
+
