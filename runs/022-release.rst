@@ -153,7 +153,7 @@ the first, stopped attempt of the release and finished; the draws begun beside t
 stopped and are not counted. Seeds 1 to 24 ran before the release landed and seeds 25 to 66 after
 it, on the same copy. Every one of the 66 draws passed with no marker beyond a stock block's
 (``drc``: 3 of 3 items passed in each). The seven draws begun after seed 66 (seeds 67 to 73) stopped
-when the build machine's disk filled, before their deck had run, and are not counted.
+with an error when the build machine's disk filled, before their deck had finished, and are not counted.
 `scripts/drc_windows.py` counts the distinct windows by the extent of each window's cut of the GDS:
 
 .. list-table:: Windows that each draw added
