@@ -304,7 +304,148 @@ A register port reset alone clears the bridge and keeps every register of the co
 Clock gating
 ------------
 
-Clock gates are instantiated through `clock_gate`, a wrapper around the ASAP7 ICG cell, with its test enable driven by `scan_en`. There is one gate for each shadow tap bank and one for each active tap bank (eight), enabled only while that bank loads or swaps, and one for each band path (two), enabled by the band's effective enable. A band path is that band's FIR output pair, its halfband 2 and its rotator. Halfband 1's shared lane and the phase accumulators stay on the free clock. Every gate is enabled while the core reset is asserted, so gated registers see the reset.
+Clock gates are instantiated through `clock_gate`, a wrapper around the ASAP7 ICG cell, with its test enable driven by `scan_en`, so the chains shift through every gated register. A gate replaces its bank's enable mux. Its enable is the bank's load condition, a register output or a few gates from one, and the gate sits at the root of its bank's clock, so no gate drives another. A gate has a reset term only when its bank is reset. A bank that keeps its value through a core reset (the staged half-word, the port's read data) gates on its load condition alone, because a reset term would load the data of a request issued during the reset. A bank inside a band path takes a gate of its own from the free clock, whose enable joins the band's gate enable (`band_enable[b] | rst`) to the load condition.
+
+Each SRAM is clocked through a gate in its wrapper, enabled by the macro's chip enable, so no access meets a stopped clock. The macros are not reset, so these gates have no reset term. Each register bank of at least 16 registers that loads at most once in two cycles has a gate. Load rates are given for the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Bank
+     - Registers
+     - Load rate
+     - Enable
+     - Reset term
+     - Gates
+   * - `loader.g_memory[m].u_sram.u_gate`
+     - SRAM m
+     - macro
+     - on access
+     - chip enable of SRAM m (`memory_enable[m]`)
+     - none
+     - 4
+   * - `loader.g_read[m].read_gate`
+     - read word of SRAM m
+     - 64
+     - after each read, by a set load or a window read
+     - `read_issued[m]`
+     - none
+     - 4
+   * - `loader.shadow_data_gate`
+     - shadow data of the four sub-filters
+     - 192
+     - two cycles a set load
+     - `load_stage[2] | load_stage[3]`
+     - none
+     - 1
+   * - `loader.staged_gate`
+     - staged low half-word, kept through a core reset
+     - 32
+     - on a window write of a low half
+     - `memory_write & ~window_high`
+     - none
+     - 1
+   * - `core_port.read_data_gate`
+     - read data held for the register port, kept through a core reset
+     - 32
+     - once an access
+     - `access_done`
+     - none
+     - 1
+   * - `registers.nco_a_gate`, `nco_b_gate`
+     - NCO word A, NCO word B
+     - 24 each
+     - on a write of that word
+     - `register_write` to that word
+     - `rst`
+     - 2
+   * - `updates.armed_gate`
+     - armed set, NCO words and resync
+     - 56
+     - on a write of `SET_INDEX`
+     - `set_index_write`
+     - `rst`
+     - 1
+   * - `updates.swap_gate`
+     - active set, NCO words and resync in effect
+     - 56
+     - on a swap
+     - `swap`
+     - `rst`
+     - 1
+   * - `nco_a.frequency_gate`, `nco_b.frequency_gate`
+     - NCO frequency word
+     - 24 each
+     - on apply, `NCO_LATENCY` cycles after the swap
+     - `apply`
+     - `rst`
+     - 2
+   * - `fir.history_a_gate`, `history_b_gate`
+     - FIR sample lines of a band
+     - 128 each
+     - 1 in 4 cycles
+     - `slot_end`
+     - none
+     - 2
+   * - `fir.output_a_gate`, `output_b_gate`
+     - FIR output pair of a band (band path)
+     - 32 each
+     - 1 in 4 cycles while the band is enabled
+     - `(band_enable[b] | rst) & last_stages[5]`
+     - none
+     - 2
+   * - `halfband_1.g_history[lane].history_gate`
+     - halfband 1 delay line of one real lane
+     - 176 each
+     - 1 in 4 cycles
+     - `slot_cycle[3]`
+     - none
+     - 4
+   * - `halfband_1.g_held[lane].held_gate`
+     - held filtered lane 0, 1 or 2 with its clamp flag
+     - 17 each
+     - 1 in 4 cycles
+     - `filtered_lane == lane`
+     - none
+     - 3
+   * - `halfband_1.output_gate`
+     - halfband 1 outputs
+     - 64
+     - 1 in 2 cycles
+     - `filtered_lane[0]`
+     - none
+     - 1
+   * - `halfband_2_a.history_gate`, `halfband_2_b.history_gate`
+     - halfband 2 delay lines of a band (band path)
+     - 160 each
+     - 1 in 2 cycles while the band is enabled
+     - `(band_enable[b] | rst) & u_valid`
+     - none
+     - 2
+   * - `fir.subfilter_*.shadow_gate`
+     - shadow tap bank
+     - 96 each
+     - two cycles a set load
+     - `shadow_write`
+     - `rst`
+     - 4
+   * - `fir.subfilter_*.active_gate`
+     - active tap bank
+     - 96 each
+     - on a swap
+     - `swap`
+     - `rst`
+     - 4
+   * - `fir.band_a_gate`, `band_b_gate`
+     - band path (halfband 2 and rotator)
+     - 1,120 each
+     - every cycle while the band is enabled
+     - `band_enable[b]`
+     - `rst`
+     - 2
+
+The block has 41 gates, 31 of them new in release 2.1, and 2,179 registers behind the new bank gates. The input holding registers (64) stay on their enable, because they load on a take and again at the slot end, at times in two cycles running. The request fields of the register bridge (49) stay on their enable in the `reg_clk` domain, whose clock runs at 150 MHz. Smaller banks keep their enable mux.
 
 Test
 ----
@@ -316,7 +457,7 @@ Floorplan and clocking
 
 The outline is 3:2 (width to height) at 54% utilization of cells and macros over the core, counted with every flop at its scan flop's area, and is frozen at RTL freeze. Data flows from west to east. The SRAM pairs stand against the north and south edges of the FIR's third, the composite halfbands fill the east third, and a 20 x 20 um keep-out at the south-east corner holds the temperature and process monitor (no cells, no routing on M1 to M5). Signals route on M1 to M7, and M8 and M9 carry power. The derivation of the outline, the pin plan, the power grid and the clock tree are in the floorplan document (Mallorca-DUC floorplan).
 
-One clock tree serves every register, the clock gates and the four SRAMs from a root at the core's centre. The SRAM clock pins join the register tree. The first budgets are 250 ps of insertion delay and 25 ps of skew, and the input and DAC registers are clocked within 30 ps of the mean arrival.
+One clock tree serves every register, the clock gates and the four SRAMs from a root near the core's centre. Each SRAM clock pin is driven from a tap of the tree through the SRAM's gate and a driver of its own, sized for the macro pin, at an arrival 30 ps ahead of the registers' mean. Each bank gate is placed beside its bank, and the tree is balanced below and above every gate. The first budgets are 250 ps of insertion delay and 25 ps of skew, and the input and DAC registers are clocked within 30 ps of the mean arrival.
 
 Timing budget
 -------------

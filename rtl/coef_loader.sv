@@ -3,6 +3,7 @@
 module coef_loader (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        load_start,
   input  logic [6:0]  load_set,
   input  logic        window_request,
@@ -41,6 +42,9 @@ module coef_loader (
   logic [1:0]  window_read_memory;
   logic        window_read_high;
   logic [63:0] window_word;
+  logic        staged_clk;
+  logic [3:0]  read_clk;
+  logic        shadow_data_clk;
 
   // Load sequence: read word 2s, read word 2s+1, two register stages, two shadow writes
   always_ff @(posedge clk) begin
@@ -66,10 +70,17 @@ module coef_loader (
   assign window_accept = window_request & ~loader_read;
   assign memory_write = window_accept & window_write;
 
-  // Stage the low half
-  always_ff @(posedge clk) begin
-    if (memory_write && !window_high)
-      staged_low <= window_write_data;
+  // Stage the low half. The staged half is kept through a core reset, so its gate opens on the load
+  // alone: a reset term would load the write data of a request issued during the reset.
+  clock_gate staged_gate (
+    .clk         (clk),
+    .enable      (memory_write & ~window_high),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_low <= window_write_data;
   end
 
   // Memory ports
@@ -84,6 +95,7 @@ module coef_loader (
   for (genvar m = 0; m < 4; m++) begin : g_memory
     sram_256x64 u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(memory_enable[m]),
       .write(memory_write),
       .address(memory_address),
@@ -92,12 +104,22 @@ module coef_loader (
     );
   end
 
-  // Register read data beside the macros, only after a read
+  // Register read data beside the macros, only after a read, by a set load or a window read alike
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
+    for (int m = 0; m < 4; m++)
       read_issued[m] <= memory_enable[m] & ~memory_write;
-      if (read_issued[m])
-        read_word[m] <= memory_read_data[m];
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_read
+    clock_gate read_gate (
+      .clk         (clk),
+      .enable      (read_issued[m]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk[m])
+    );
+
+    always_ff @(posedge read_clk[m]) begin
+      read_word[m] <= memory_read_data[m];
     end
   end
 
@@ -112,13 +134,18 @@ module coef_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_stage[2] || load_stage[3]) begin
-      shadow_data_aa <= read_word[0][47:0];
-      shadow_data_ab <= read_word[1][47:0];
-      shadow_data_ba <= read_word[2][47:0];
-      shadow_data_bb <= read_word[3][47:0];
-    end
+  clock_gate shadow_data_gate (
+    .clk         (clk),
+    .enable      (load_stage[2] | load_stage[3]),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_data_clk)
+  );
+
+  always_ff @(posedge shadow_data_clk) begin
+    shadow_data_aa <= read_word[0][47:0];
+    shadow_data_ab <= read_word[1][47:0];
+    shadow_data_ba <= read_word[2][47:0];
+    shadow_data_bb <= read_word[3][47:0];
   end
 
   always_ff @(posedge clk) begin

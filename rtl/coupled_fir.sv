@@ -34,14 +34,32 @@ module coupled_fir (
   logic [3:0][15:0] history_b_i;
   logic [3:0][15:0] history_b_q;
 
-  // Shift the sample history at the slot boundary
-  always_ff @(posedge clk) begin
-    if (slot_end) begin
-      history_a_i <= {history_a_i[2:0], x_a_i};
-      history_a_q <= {history_a_q[2:0], x_a_q};
-      history_b_i <= {history_b_i[2:0], x_b_i};
-      history_b_q <= {history_b_q[2:0], x_b_q};
-    end
+  // Shift the sample history at the slot boundary, each band's behind a gate that opens on the slot end
+  logic history_a_clk;
+  logic history_b_clk;
+
+  clock_gate history_a_gate (
+    .clk         (clk),
+    .enable      (slot_end),
+    .test_enable (scan_en),
+    .gated_clk   (history_a_clk)
+  );
+
+  clock_gate history_b_gate (
+    .clk         (clk),
+    .enable      (slot_end),
+    .test_enable (scan_en),
+    .gated_clk   (history_b_clk)
+  );
+
+  always_ff @(posedge history_a_clk) begin
+    history_a_i <= {history_a_i[2:0], x_a_i};
+    history_a_q <= {history_a_q[2:0], x_a_q};
+  end
+
+  always_ff @(posedge history_b_clk) begin
+    history_b_i <= {history_b_i[2:0], x_b_i};
+    history_b_q <= {history_b_q[2:0], x_b_q};
   end
 
   logic signed [30:0] sum_aa_i;
@@ -195,19 +213,34 @@ module coupled_fir (
     .gated_clk   (band_b_clk)
   );
 
-  // Hold each output pair for the whole slot
-  always_ff @(posedge band_a_clk) begin
-    if (last_stages[5]) begin
-      y_a_i <= rounded_a_i;
-      y_a_q <= rounded_a_q;
-    end
+  // Hold each output pair for the whole slot. The outputs sit in the band paths, so each takes a gate
+  // of its own from the free clock, whose enable joins the band's enable to the slot's last tap; no
+  // gate drives another.
+  logic output_a_clk;
+  logic output_b_clk;
+
+  clock_gate output_a_gate (
+    .clk         (clk),
+    .enable      ((band_enable[0] | rst) & last_stages[5]),
+    .test_enable (scan_en),
+    .gated_clk   (output_a_clk)
+  );
+
+  clock_gate output_b_gate (
+    .clk         (clk),
+    .enable      ((band_enable[1] | rst) & last_stages[5]),
+    .test_enable (scan_en),
+    .gated_clk   (output_b_clk)
+  );
+
+  always_ff @(posedge output_a_clk) begin
+    y_a_i <= rounded_a_i;
+    y_a_q <= rounded_a_q;
   end
 
-  always_ff @(posedge band_b_clk) begin
-    if (last_stages[5]) begin
-      y_b_i <= rounded_b_i;
-      y_b_q <= rounded_b_q;
-    end
+  always_ff @(posedge output_b_clk) begin
+    y_b_i <= rounded_b_i;
+    y_b_q <= rounded_b_q;
   end
 
   logic clamped_a;

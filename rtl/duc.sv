@@ -160,6 +160,7 @@ module duc
   reg_core_port core_port (
     .clk                   (clk),
     .rst                   (rst),
+    .scan_en               (scan_en),
     .request               (request),
     .request_write         (request_write),
     .request_address       (request_address),
@@ -200,6 +201,7 @@ module duc
   reg_file registers (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .format_clear      (format_clear),
     .access_request    (access_request),
     .access_write      (access_write),
@@ -247,6 +249,7 @@ module duc
   coef_loader loader (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .load_start        (set_index_write),
     .load_set          (set_index_data),
     .window_request    (window_request),
@@ -280,6 +283,7 @@ module duc
   update_control updates (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .format_clear    (format_clear),
     .strobe          (strobe),
     .realign         (realign),
@@ -356,6 +360,7 @@ module duc
 
   halfband_shared halfband_1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .y_valid   (y_valid),
     .y_a_i     (y_a_i),
     .y_a_q     (y_a_q),
@@ -381,6 +386,9 @@ module duc
 
   halfband_2 halfband_2_a (
     .clk       (band_a_clk),
+    .free_clk  (clk),
+    .band_on   (band_enable[0] | rst),
+    .scan_en   (scan_en),
     .u_valid   (u_valid),
     .u_i       (u_a_i),
     .u_q       (u_a_q),
@@ -392,6 +400,7 @@ module duc
   nco nco_a (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .apply      (nco_apply),
     .word       (nco_word_a),
     .resync     (nco_resync),
@@ -419,6 +428,9 @@ module duc
 
   halfband_2 halfband_2_b (
     .clk       (band_b_clk),
+    .free_clk  (clk),
+    .band_on   (band_enable[1] | rst),
+    .scan_en   (scan_en),
     .u_valid   (u_valid),
     .u_i       (u_b_i),
     .u_q       (u_b_q),
@@ -430,6 +442,7 @@ module duc
   nco nco_b (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .apply      (nco_apply),
     .word       (nco_word_b),
     .resync     (nco_resync),

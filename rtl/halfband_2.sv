@@ -4,6 +4,9 @@ module halfband_2
   import duc_pkg::*;
 (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               band_on,
+  input  logic               scan_en,
   input  logic               u_valid,
   input  logic signed [15:0] u_i,
   input  logic signed [15:0] u_q,
@@ -24,15 +27,23 @@ module halfband_2
   logic               clamped_q;
   logic               filtered_valid;
 
-  // Shift the delay lines on every input
-  always_ff @(posedge clk) begin
-    if (u_valid) begin
-      history_i[0] <= u_i;
-      history_q[0] <= u_q;
-      for (int k = 1; k < 2 * K - 1; k++) begin
-        history_i[k] <= history_i[k - 1];
-        history_q[k] <= history_q[k - 1];
-      end
+  // Shift the delay lines on every input. They sit in the band path, so their gate takes the free
+  // clock and joins the band's enable to the input valid; no gate drives another.
+  logic history_clk;
+
+  clock_gate history_gate (
+    .clk         (free_clk),
+    .enable      (band_on & u_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history_i[0] <= u_i;
+    history_q[0] <= u_q;
+    for (int k = 1; k < 2 * K - 1; k++) begin
+      history_i[k] <= history_i[k - 1];
+      history_q[k] <= history_q[k - 1];
     end
   end
 

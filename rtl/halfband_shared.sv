@@ -4,6 +4,7 @@ module halfband_shared
   import duc_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               y_valid,
   input  logic signed [15:0] y_a_i,
   input  logic signed [15:0] y_a_q,
@@ -45,14 +46,23 @@ module halfband_shared
 
   assign select = {slot_cycle[2] | slot_cycle[3], slot_cycle[1] | slot_cycle[3]};
 
-  // Shift the delay lines after the last lane has read the new sample
-  always_ff @(posedge clk) begin
-    if (slot_cycle[3]) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        history[lane][0] <= sample[lane];
-        for (int k = 1; k < 2 * K - 1; k++) begin
-          history[lane][k] <= history[lane][k - 1];
-        end
+  // Shift the delay lines after the last lane has read the new sample, each lane's behind a gate
+  logic [LANES-1:0]   history_clk;
+  logic [LANES-2:0]   held_clk;
+  logic               output_clk;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_history
+    clock_gate history_gate (
+      .clk         (clk),
+      .enable      (slot_cycle[3]),
+      .test_enable (scan_en),
+      .gated_clk   (history_clk[lane])
+    );
+
+    always_ff @(posedge history_clk[lane]) begin
+      history[lane][0] <= sample[lane];
+      for (int k = 1; k < 2 * K - 1; k++) begin
+        history[lane][k] <= history[lane][k - 1];
       end
     end
   end
@@ -78,24 +88,37 @@ module halfband_shared
     .tag_out  (filtered_lane)
   );
 
-  // Hold the first three filtered lanes until the fourth is done
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES - 1; lane++) begin
-      if (filtered_lane == 2'(lane)) begin
-        held[lane] <= filtered;
-        held_clamp[lane] <= clamped;
-      end
+  // Hold the first three filtered lanes until the fourth is done, each behind a gate on its lane
+  for (genvar lane = 0; lane < LANES - 1; lane++) begin : g_held
+    clock_gate held_gate (
+      .clk         (clk),
+      .enable      (filtered_lane == 2'(lane)),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk[lane])
+    );
+
+    always_ff @(posedge held_clk[lane]) begin
+      held[lane] <= filtered;
+      held_clamp[lane] <= clamped;
     end
   end
 
-  // Issue the pass-through sample two cycles ahead of the filtered one
-  always_ff @(posedge clk) begin
-    if (filtered_lane == 1) begin
+  // Issue the pass-through sample two cycles ahead of the filtered one, behind a gate that opens on
+  // lanes 1 and 3
+  clock_gate output_gate (
+    .clk         (clk),
+    .enable      (filtered_lane[0]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!filtered_lane[1]) begin
       u_a_i <= history[0][K];
       u_a_q <= history[1][K];
       u_b_i <= history[2][K];
       u_b_q <= history[3][K];
-    end else if (filtered_lane == 3) begin
+    end else begin
       u_a_i <= held[0];
       u_a_q <= held[1];
       u_b_i <= held[2];

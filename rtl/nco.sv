@@ -3,6 +3,7 @@
 module nco (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        apply,
   input  logic [23:0] word,
   input  logic        resync,
@@ -12,17 +13,31 @@ module nco (
   logic [23:0] phase;
   logic [23:0] frequency;
 
-  // Advance the phase and take a new word on apply
+  // Advance the phase, and restart it on an apply with resync
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       phase <= '0;
-      frequency <= '0;
-    end else if (apply) begin
+    else if (apply)
       phase <= resync ? '0 : phase + frequency;
-      frequency <= word;
-    end else begin
+    else
       phase <= phase + frequency;
-    end
+  end
+
+  // Take a new word on apply, behind a gate that opens on the apply or on the reset
+  logic frequency_clk;
+
+  clock_gate frequency_gate (
+    .clk         (clk),
+    .enable      (rst | apply),
+    .test_enable (scan_en),
+    .gated_clk   (frequency_clk)
+  );
+
+  always_ff @(posedge frequency_clk) begin
+    if (rst)
+      frequency <= '0;
+    else
+      frequency <= word;
   end
 
   assign phase_word = phase;

@@ -3,6 +3,7 @@
 module reg_core_port (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        request,
   input  logic        request_write,
   input  logic [15:0] request_address,
@@ -43,10 +44,19 @@ module reg_core_port (
       acknowledge <= 1'b1;
   end
 
-  // Hold the read data
-  always_ff @(posedge clk) begin
-    if (access_done)
-      acknowledge_read_data <= access_read_data;
+  // Hold the read data. It is kept through a core reset until the port has taken it, so its gate
+  // opens on the load alone, with no reset term.
+  logic read_data_clk;
+
+  clock_gate read_data_gate (
+    .clk         (clk),
+    .enable      (access_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    acknowledge_read_data <= access_read_data;
   end
 
 endmodule

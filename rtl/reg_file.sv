@@ -5,6 +5,7 @@ module reg_file
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        format_clear,
   input  logic        access_request,
   input  logic        access_write,
@@ -81,17 +82,45 @@ module reg_file
     if (rst) begin
       control <= '0;
       set_index <= '0;
-      nco_word_a <= '0;
-      nco_word_b <= '0;
     end else if (register_write) begin
       case (word)
         WORD_CONTROL: control <= access_write_data[2:0];
         WORD_SET_INDEX: set_index <= access_write_data[6:0];
-        WORD_NCO_A: nco_word_a <= access_write_data[23:0];
-        WORD_NCO_B: nco_word_b <= access_write_data[23:0];
         default: ;
       endcase
     end
+  end
+
+  // NCO words, each behind a gate that opens on its write or on the reset, which clears it
+  logic nco_a_clk;
+  logic nco_b_clk;
+
+  clock_gate nco_a_gate (
+    .clk         (clk),
+    .enable      (rst | (register_write & (word == WORD_NCO_A))),
+    .test_enable (scan_en),
+    .gated_clk   (nco_a_clk)
+  );
+
+  clock_gate nco_b_gate (
+    .clk         (clk),
+    .enable      (rst | (register_write & (word == WORD_NCO_B))),
+    .test_enable (scan_en),
+    .gated_clk   (nco_b_clk)
+  );
+
+  always_ff @(posedge nco_a_clk) begin
+    if (rst)
+      nco_word_a <= '0;
+    else
+      nco_word_a <= access_write_data[23:0];
+  end
+
+  always_ff @(posedge nco_b_clk) begin
+    if (rst)
+      nco_word_b <= '0;
+    else
+      nco_word_b <= access_write_data[23:0];
   end
 
   // Converter format bit, cleared only while both resets are asserted so that a core reset alone keeps the code

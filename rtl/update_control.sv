@@ -5,6 +5,7 @@ module update_control
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        format_clear,
   input  logic        strobe,
   input  logic        realign,
@@ -61,32 +62,63 @@ module update_control
 
   // Armed update
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       armed <= 1'b0;
+    else if (set_index_write)
+      armed <= 1'b1;
+    else if (swap)
+      armed <= 1'b0;
+  end
+
+  // The armed set and words, behind a gate that opens on the set-index write or on the reset
+  logic armed_clk;
+
+  clock_gate armed_gate (
+    .clk         (clk),
+    .enable      (rst | set_index_write),
+    .test_enable (scan_en),
+    .gated_clk   (armed_clk)
+  );
+
+  always_ff @(posedge armed_clk) begin
+    if (rst) begin
       armed_set <= '0;
       armed_word_a <= '0;
       armed_word_b <= '0;
       armed_resync <= 1'b0;
-    end else if (set_index_write) begin
-      armed <= 1'b1;
+    end else begin
       armed_set <= set_index_data;
       armed_word_a <= control_word_a;
       armed_word_b <= control_word_b;
       armed_resync <= control_resync;
-    end else if (swap) begin
-      armed <= 1'b0;
     end
   end
 
   assign update_pending = armed;
   assign swap = strobe & armed & shadow_ready & ~apply_pending;
 
-  // Active set
-  always_ff @(posedge clk) begin
-    if (rst)
+  // Active set, NCO words and resync, behind a gate that opens on the swap or on the reset
+  logic swap_clk;
+
+  clock_gate swap_gate (
+    .clk         (clk),
+    .enable      (rst | swap),
+    .test_enable (scan_en),
+    .gated_clk   (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk) begin
+    if (rst) begin
       active_set <= '0;
-    else if (swap)
+      nco_word_a <= '0;
+      nco_word_b <= '0;
+      nco_resync <= 1'b0;
+    end else begin
       active_set <= armed_set;
+      nco_word_a <= armed_word_a;
+      nco_word_b <= armed_word_b;
+      nco_resync <= armed_resync;
+    end
   end
 
   // NCO apply, NCO_LATENCY cycles after the swap
@@ -105,18 +137,6 @@ module update_control
       apply_pending <= 1'b0;
     end else begin
       apply_count <= apply_count - 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      nco_word_a <= '0;
-      nco_word_b <= '0;
-      nco_resync <= 1'b0;
-    end else if (swap) begin
-      nco_word_a <= armed_word_a;
-      nco_word_b <= armed_word_b;
-      nco_resync <= armed_resync;
     end
   end
 
