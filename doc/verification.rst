@@ -81,7 +81,7 @@ Every run starts by resetting both domains, writes one or two coefficient sets t
      - A core reset alone in mid-traffic with a set active, with valids and a strobe during the reset. A register write and a valid on both bands fall in the first cycle after the reset ends. The bands are then enabled with zero taps, and the set is loaded again from the kept SRAM.
      - 1, 6
    * - `test=port_reset`
-     - Register port resets in mid-access, one to four cycles after the request, each followed by an access in the first cycle after the reset, while a set is live on the DAC bus. A request raised during a port reset. A request held high through a port reset, which must get no acknowledge until the host drops it, and an access after the drop. A core reset at each step of a write and of a read (request during the reset, reset one, two and three cycles after `j`, acknowledge in flight, acknowledge seen, acknowledge falling), each read back. A core reset between the two halves of a window write.
+     - Register port resets in mid-access, one to four cycles after the request, each followed by an access in the first cycle after the reset, while a set is live on the DAC bus. A request raised during a port reset. A request held high through a port reset, which must get no acknowledge until the host drops it, and an access after the drop. A core reset at each step of a write and of a read (request during the reset, reset one, two and three cycles after `j`, acknowledge in flight, acknowledge seen, acknowledge falling), each read back. A core reset between the two halves of a window write, first with the high half raised after the reset and then with it raised while the core is in reset, so that the core performs it after the reset. Both halves are read back each time, and the staged low half must survive. An `NCO_A` read that the core acknowledges three cycles before a core reset is asserted, whose data the port takes while the core is still in reset. It must return the value written before the reset, and a read after the reset returns zero.
      - 6, 14, 15
    * - `test=band_enable`
      - Band B disabled for 1,000 cycles and enabled again while band A runs, then band A disabled while band B runs. The sticky flags are cleared once and read back clear in single-band operation, and before any band is enabled.

@@ -251,6 +251,10 @@ class Case:
         """First core edge after the bridge takes a request raised at register edge start."""
         return first_clock_edge_after(reg_edge_ps(self.take_edge(start)))
 
+    def capture_edge(self, cycle):
+        """Register edge at which the bridge takes the read data of an access performed at core edge cycle."""
+        return (clock_edge_ps(cycle) - REG_FIRST_PS) // (2 * REG_HALF_PS) + 3
+
     def performed_cycle(self, start):
         """Core edge at which an access raised at register edge start is performed."""
         cycle = self.request_edge(start)
@@ -618,7 +622,7 @@ def core_reset():
 
 
 def port_reset():
-    case = Case("port_reset", 8400, 4, "Register port reset in mid-access, core reset at each step of an access, staged half across a core reset (findings 6, 14, 15)")
+    case = Case("port_reset", 8400, 4, "Register port reset in mid-access, core reset at each step of an access, staged half and held read data across a core reset (findings 6, 14, 15)")
     ready = case.power_up()
 
     # keep a set live on the DAC bus through the port resets
@@ -683,6 +687,43 @@ def port_reset():
     case.write(address + 4, 0xFFFF4567)
     case.read(address)
     case.read(address + 4)
+
+    # raise the high half while the core is in reset, which a staged gate with a reset term would reload
+    address = model.window_address(2, 78, 0)
+    low = case.write(address, 0x89ABCDEF)
+    start = case.reg_cursor
+    taken = case.request_edge(start)
+    reset_start = first_clock_edge_after(reg_edge_ps(start)) - 8
+    if reset_start <= low:
+        raise ValueError("port_reset: the core reset meets the low half")
+    end = case.core_reset(reset_start, taken + 8)
+    performed = case.write(address + 4, 0xFFFF4567, start=start, note="raised in core reset")
+    in_reset = [edge for edge in range(reset_start, end) if case.reset_edge(edge)]
+    print(f"  port_reset: low half at edge {low}, core reset at edges {in_reset[0]} to {in_reset[-1]}, "
+          f"high half raised at reg edge {start} and seen by the core from edge {taken}, performed at edge {performed}")
+    if not in_reset[0] < first_clock_edge_after(reg_edge_ps(start)) <= taken < in_reset[-1] < performed:
+        raise ValueError("port_reset: the high half is not raised inside the core reset")
+    case.reg_cursor = max(case.reg_cursor, case.capture_edge(performed) + 2)
+    case.read(address)
+    case.read(address + 4)
+
+    # read an NCO word acknowledged just before a core reset, which the port takes while the core is in reset
+    value = 0xA55A3C
+    case.write(model.NCO_A_ADDRESS, value)
+    start = case.reg_cursor
+    acknowledged = case.performed_cycle(start)
+    capture = case.capture_edge(acknowledged)
+    before_capture = first_clock_edge_after(reg_edge_ps(capture)) - 1
+    end = case.core_reset(acknowledged + 1, before_capture + 6)
+    performed = case.read(model.NCO_A_ADDRESS, start=start, note="acknowledged before a core reset",
+                          high=value, low=~value & 0xFFFFFF)
+    in_reset = [edge for edge in range(acknowledged, end) if case.reset_edge(edge)]
+    print(f"  port_reset: NCO_A read acknowledged at edge {acknowledged}, core reset at edges {in_reset[0]} "
+          f"to {in_reset[-1]}, read data taken at reg edge {capture}, after edge {before_capture}")
+    if performed != acknowledged or not acknowledged < in_reset[0] < before_capture <= in_reset[-1]:
+        raise ValueError("port_reset: the core reset does not fall between the acknowledge and the capture")
+    case.reg_cursor_after(end + 4)
+    case.read(model.NCO_A_ADDRESS, note="cleared by the core reset", low=0xFFFFFF)
 
     setup_traffic(case, ready, case.cycles)
     return case
