@@ -1,17 +1,44 @@
 #!/bin/bash
 # Four-state reset check in the simulator
 #
-# Usage: [DESIGN_JSON=FILE] tools/reset_check.sh [--self-test]
+# Usage: [DESIGN_JSON=FILE] tools/reset_check.sh [--self-test] [--half-period PS]
 # --self-test plants a missing reset on dac_valid in a copy of the RTL and
 # expects the check to fail on it. DESIGN_JSON names another design
-# description, such as the patched copy's.
+# description, such as the patched copy's. --half-period runs a copy of the
+# testbench, written into the build folder, with that half period of clk.
 set -euo pipefail
+
+self_test=0
+half_period=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --self-test) self_test=1 ;;
+    --half-period) half_period=$2; shift ;;
+    *) echo "reset check: unknown option $1"; exit 1 ;;
+  esac
+  shift
+done
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 design=${DESIGN_JSON:-design.json}
-out=$root/build/reset_check/$(basename "$(dirname "$(realpath -m "$design")")")
+out=$root/build/reset_check/$(basename "$(dirname "$(realpath -m "$design")")")${half_period:+_$half_period}
 mkdir -p "$out"
 cd "$root"
+
+# Take the testbench as it is, or a copy with the core clock's half period changed
+bench=$root/tb/reset_check_tb.sv
+if [ -n "$half_period" ]; then
+  bench=$out/reset_check_tb.sv
+  python3 - "$root/tb/reset_check_tb.sv" "$bench" "$half_period" <<'PY'
+import sys
+source, target, half = sys.argv[1], sys.argv[2], sys.argv[3]
+text = open(source).read()
+changed = text.replace("always #444 clk = ~clk;", f"always #{int(half)} clk = ~clk;")
+assert changed != text and text.count("always #444 clk = ~clk;") == 1, "core clock of the testbench not found"
+open(target, "w").write(changed)
+PY
+  echo "reset check: core clock half period $half_period ps, testbench copy $bench"
+fi
 
 files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 models="tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v"
@@ -22,7 +49,8 @@ run_check() {
   local log=$2
   : > "$list"
   for f in $3; do echo "$f" >> "$list"; done
-  for f in $models tb/reset_check_tb.sv; do echo "$root/$f" >> "$list"; done
+  for f in $models; do echo "$root/$f" >> "$list"; done
+  echo "$bench" >> "$list"
   echo "reset check: simulating $(wc -l < "$list") files, log in $log"
   if poppy sim -f "$list" --top reset_check_tb --seed 1 > "$log" 2>&1 && grep -q "RESET CHECK PASS" "$log"; then
     return 0
@@ -30,7 +58,7 @@ run_check() {
   return 1
 }
 
-if [ "${1:-}" = "--self-test" ]; then
+if [ "$self_test" = 1 ]; then
   # Drop the reset of dac_valid in a copy
   fault=$out/fault
   rm -rf "$fault"
