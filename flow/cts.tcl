@@ -11,16 +11,35 @@ set block [ord::get_db_block]
 # Estimate clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock for now.
-# The tree builder would give the macros a tree of their own and clock them far ahead of their registers.
+# Take each SRAM's clock gate off the clock for now. The tree builder would give the macros a tree of
+# their own and clock them far ahead of their registers. Every macro must be clocked through a gate of
+# its own, which drives that pin alone.
 set rams {}
+set ram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set pin [$inst findITerm clk]
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: [$inst getName] is clocked by [$gate getName], not by a clock gate"
+  }
+  if {[llength [[$pin getNet] getITerms]] != 2} {
+    error "cts: the gate of [$inst getName] drives more than the macro's clock pin"
+  }
   lappend rams $inst
-  $pin disconnect
+  lappend ram_gates $gate
+  [$gate findITerm CLK] disconnect
 }
-puts "cts: [llength $rams] SRAM clock pins held off the tree"
+puts "cts: [llength $rams] SRAM clock gates held off the tree"
+
+# Size every bank's clock gate up to drive its own tree. Behind an ICGx1 the tree builder adds a
+# buffer stage that no free branch has, and balances the whole tree against it, which cost a trial
+# tree some 18 ps of insertion delay. An SRAM's gate keeps the ICGx1, as it drives only its driver.
+set gate_cell [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $ram_gates $inst] >= 0} continue
+  $inst swapMaster $gate_cell
+}
 
 # Build both trees, the gated branches balanced with the free ones. The leaves drive about 14 fF
 # each, and a BUFx12f there takes about 10% off the clock power of a BUFx16f for some 11 ps of insertion delay.
@@ -63,7 +82,9 @@ foreach pin [all_registers -clock clk -clock_pins] {
   lappend register_arrivals [get_property $pin arrival_max_rise]
 }
 set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set target [expr {$mean - $::env(SRAM_CLOCK_OFFSET)}]
+# Aim the SRAM clock pins later than the stated offset. Their taps lie up to 120 um away, and routed,
+# such a pin came out 6 to 17 ps further ahead of the registers than this estimate put it.
+set target [expr {$mean - $::env(SRAM_CLOCK_AIM)}]
 puts [format "cts: registers of clk at %.1f ps on average, SRAM clock pins aimed at %.1f ps" $mean $target]
 
 # Estimate the SRAMs' own leaves on M5 as well. The timer takes them for signal nets, and the
@@ -71,27 +92,32 @@ puts [format "cts: registers of clk at %.1f ps on average, SRAM clock pins aimed
 # early.
 set_wire_rc -signal -layer M5
 
-# Give each SRAM a leaf driver of its own. An SRAM clock pin loads a leaf as much as some 50
-# registers, so it gets a buffer sized for it, tapped from the branch whose arrival puts the pin
-# the stated offset ahead of the registers.
+# Clock each SRAM from a tap of the free tree through its gate and a driver of its own. An ICGx1
+# cannot drive the macro pin, which loads a leaf as much as some 50 registers, so the gate drives a
+# buffer sized for the pin. Take the tap whose arrival puts the pin the stated offset ahead of the
+# registers through gate and driver.
 set sram_buffers [lmap size $::env(SRAM_CLOCK_BUFFER_SIZES) { string cat BUFx${size}_ASAP7_75t_$::env(CTS_BUFFER_VT) }]
 set tap_reach [expr {$::env(SRAM_TAP_REACH) * 1000}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set index 0
-foreach ram $rams {
+foreach ram $rams gate $ram_gates {
   set pin [$ram findITerm clk]
+  set gated_net [$pin getNet]
   lassign [$pin getAvgXY] found pin_x pin_y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_buffers 0]] clkbuf_sram_${index}_clk]
   set net [odb::dbNet_create $block clknet_sram_${index}_clk]
   $net setSigType CLOCK
+  $gated_net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  # Tap the branch one level above the registers' leaves, so that the SRAM's own leaf stands in for
-  # the last stage of the tree. Rank the taps in reach by their arrival plus a leaf stage and the wire.
+  # Rank the taps in reach by their arrival plus the gate, the driver and the wire
   set taps {}
   foreach {tap depth} $free_nets {
     set driver [$tap getFirstOutput]
-    if {$depth != $::env(SRAM_TAP_DEPTH) || $driver eq "NULL"} continue
+    if {$depth ni $::env(SRAM_TAP_DEPTH) || $driver eq "NULL"} continue
     lassign [$driver getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance > $tap_reach} continue
@@ -104,8 +130,8 @@ foreach ram $rams {
     error "cts: no tap at depth $::env(SRAM_TAP_DEPTH) within $::env(SRAM_TAP_REACH) um of [$ram getName]"
   }
 
-  # Try each tap with each buffer size, the buffer a fifth of the way from the tap's driver to the
-  # pin, then the three best with the buffer halfway and four fifths of the way
+  # Try each tap with each driver size, gate and driver side by side a fifth of the way from the
+  # tap's driver to the pin, then the three best halfway and four fifths of the way
   set trials {}
   foreach entry $taps {
     lassign $entry tap x y
@@ -117,11 +143,13 @@ foreach ram $rams {
   foreach pass {1 2} {
     foreach trial $trials {
       lassign $trial tap x y cell share
-      set buffer_x [expr {round($x + ($pin_x - $x) * $share)}]
-      set buffer_y [expr {round($y + ($pin_y - $y) * $share)}]
-      $buffer setLocation $buffer_x $buffer_y
+      set gate_x [expr {round($x + ($pin_x - $x) * $share)}]
+      set gate_y [expr {round($y + ($pin_y - $y) * $share)}]
+      $gate setLocation $gate_x $gate_y
+      $gate setPlacementStatus PLACED
+      $buffer setLocation [expr {$gate_x + 6 * $site_width}] $gate_y
       $buffer setPlacementStatus PLACED
-      set input [$buffer findITerm A]
+      set input [$gate findITerm CLK]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
@@ -131,7 +159,7 @@ foreach ram $rams {
       set arrival [get_property [get_pins [$pin getName /]] arrival_max_rise]
       puts [format "cts: %s from %s by %s at %.1f of the way arrives at %.1f ps" [$ram getName] \
         [$tap getName] $cell $share $arrival]
-      lappend results [list $tap $x $y $cell $share [expr {abs($arrival - $target)}] $buffer_x $buffer_y $arrival]
+      lappend results [list $tap $x $y $cell $share [expr {abs($arrival - $target)}] $gate_x $gate_y $arrival]
     }
     set results [lsort -real -index 5 $results]
     set trials {}
@@ -140,15 +168,17 @@ foreach ram $rams {
       lappend trials [list $tap $x $y $cell 0.5] [list $tap $x $y $cell 0.8]
     }
   }
-  lassign [lindex $results 0] tap x y cell share miss buffer_x buffer_y arrival
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tap
-  $buffer setLocation $buffer_x $buffer_y
+  lassign [lindex $results 0] tap x y cell share miss gate_x gate_y arrival
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $tap
+  $gate setLocation $gate_x $gate_y
+  $buffer setLocation [expr {$gate_x + 6 * $site_width}] $gate_y
   replace_cell [$buffer getName] $cell
-  puts [format "cts: %s on its own leaf from %s by %s, %.1f ps, %+.1f ps from the registers' mean" \
-    [$ram getName] [$tap getName] $cell $arrival [expr {$arrival - $mean}]]
-  set_dont_touch [get_cells [$buffer getName]]
-  set_dont_touch [get_nets [$net getName]]
+  puts [format "cts: %s through %s and %s from %s, %.1f ps, %+.1f ps from the registers' mean" \
+    [$ram getName] [$gate getName] $cell [$tap getName] $arrival [expr {$arrival - $mean}]]
+  foreach object [list $gate $buffer $gated_net $net] {
+    $object setDoNotTouch 1
+  }
   incr index
 }
 

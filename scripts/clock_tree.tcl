@@ -130,16 +130,42 @@ foreach name $edge_registers {
 puts [format "clock_tree: %d port registers, furthest %+.1f ps from the mean (%s), target %.0f" \
   [llength $edge_registers] $furthest $furthest_name $port_budget]
 
-# Walk both trees from their ports through buffers, inverters and clock gates
+# Follow each SRAM clock pin back to its gate: a driver of its own, then a gate that drives that
+# driver alone
+set sram_gates {}
+foreach ram [dict keys $rams] {
+  set pin [get_pins -of_objects [get_cells $ram] -filter "lib_pin_name == clk"]
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set driver_master [get_property $driver ref_name]
+  set driver_input [get_pins -of_objects $driver -filter "direction == input"]
+  set gate_pin [get_pins -quiet -of_objects [get_nets -of_objects $driver_input] -filter "direction == output"]
+  set gate [get_cells -quiet -of_objects $gate_pin]
+  set gate_master [expr {[llength $gate] == 1 ? [get_property $gate ref_name] : ""}]
+  set gate_loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $gate_pin] -filter "direction == input"]]
+  set gate_name [expr {[llength $gate] == 1 ? [get_full_name $gate] : "none"}]
+  if {![string match BUF* $driver_master] || ![string match ICG* $gate_master] || $gate_loads != 1 || \
+      [dict exists $sram_gates $gate_name]} {
+    puts "clock_tree: FAIL, SRAM $ram is driven by [get_full_name $driver] ($driver_master), not by a driver of\
+      its own behind a gate of its own (gate $gate_name, $gate_loads loads)"
+    exit 1
+  }
+  dict set sram_gates $gate_name $ram
+  puts "clock_tree: SRAM $ram clocked through gate $gate_name and driver [get_full_name $driver] ($driver_master)"
+}
+
+# Walk both trees from their ports through buffers, inverters and clock gates, and count the gates
+# ahead of each cell
 set clock_cells {}
-set pending [get_nets {clk reg_clk}]
+set gates_ahead {}
+set gate_chains {}
+set pending [list {*}[get_nets {clk reg_clk}]]
 if {[llength $pending] != 2} {
   puts "clock_tree: FAIL, the nets of the clock ports are missing"
   exit 1
 }
+set pending [list [lindex $pending 0] 0 [lindex $pending 1] 0]
 while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
+  set pending [lassign $pending net ahead]
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
@@ -148,8 +174,26 @@ while {[llength $pending] > 0} {
     set name [get_full_name $cell]
     if {[dict exists $clock_cells $name]} continue
     dict set clock_cells $name $master
+    set below $ahead
+    if {[string match ICG* $master]} {
+      if {$ahead > 0} {
+        lappend gate_chains $name
+      }
+      incr below
+    }
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    lappend pending {*}[get_nets -quiet -of_objects $outputs]
+    foreach output_net [get_nets -quiet -of_objects $outputs] {
+      lappend pending $output_net $below
+    }
+  }
+}
+set gate_count [llength [lsearch -all -regexp [dict values $clock_cells] {^ICG}]]
+puts [format "clock_tree: %d clock gates on the trees, %d of them at SRAMs, %d behind another gate" \
+  $gate_count [dict size $sram_gates] [llength $gate_chains]]
+foreach ram_gate [dict keys $sram_gates] {
+  if {![dict exists $clock_cells $ram_gate]} {
+    puts "clock_tree: FAIL, the gate $ram_gate of an SRAM is not on the tree of clk"
+    exit 1
   }
 }
 set by_vt [dict create R 0 L 0 SL 0]
@@ -183,6 +227,9 @@ if {$sram_misses > 0} {
 }
 if {[llength $slvt_cells] > 0} {
   lappend misses "SLVT clock cells"
+}
+if {[llength $gate_chains] > 0} {
+  lappend misses "gates behind gates ([join $gate_chains {, }])"
 }
 if {[llength $misses] > 0} {
   puts "clock_tree: FAIL, over budget: [join $misses {, }]"

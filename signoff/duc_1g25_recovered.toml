@@ -108,11 +108,25 @@ min = 0.010
 figure = "hold_slack_func_FF_ns"
 min = 0.005
 
-# Release 1.2's 56.96 mW scaled to 1.25 GHz (63.23 mW) with up to 1,000 added registers at 2 uW each and
-# 0.5 mW for faster cells and hold buffers
+# Power with the SRAMs and the sub-rate register banks behind clock gates, at 1.25 GHz. Release 2.0
+# drew 62.56 mW. The SRAM gates remove the stand-in view's clock-pin energy on idle edges (about
+# 13.45 mW, an estimate that rests on that view), and the bank gates about 2.4 mW of register and
+# 0.7 mW of clock power; the goal keeps about 1.9 mW over that estimate for the new gates and the tree.
 [[goal]]
 figure = "power_mw"
-max = 65.8
+max = 48.0
+
+# The registers' share, which only the bank gates can lower: release 2.0's 21.19 mW less most of the
+# 2.4 mW that the held registers draw behind an enable mux
+[[goal]]
+figure = "sequential_power_mw"
+max = 19.3
+
+# The clock network's share: release 2.0's 7.77 mW less about 0.7 uW a register in the leaves that
+# stop below the bank gates, plus about 1 uW for each new gate and the SRAMs' drivers
+[[goal]]
+figure = "clock_power_mw"
+max = 7.5
 
 # Hand-off views of the recovered design, held to the ones that make views has just written
 [[rebuilt]]

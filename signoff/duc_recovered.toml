@@ -109,11 +109,25 @@ min = 0.010
 figure = "hold_slack_func_FF_ns"
 min = 0.005
 
-# Release 1.2's 56.96 mW with up to 1,000 added registers at 2 uW each and 0.5 mW for faster cells and
-# hold buffers, at 1.125 GHz
+# Power with the SRAMs and the sub-rate register banks behind clock gates, at 1.125 GHz. Release 2.0
+# drew 57.69 mW. The SRAM gates remove the stand-in view's clock-pin energy on idle edges (about
+# 12.11 mW, an estimate that rests on that view), and the bank gates about 2.2 mW of register and
+# 0.6 mW of clock power; the goal keeps about 1.7 mW over that estimate for the new gates and the tree.
 [[goal]]
 figure = "power_mw"
-max = 59.2
+max = 44.5
+
+# The registers' share, which only the bank gates can lower: release 2.0's 19.37 mW less most of the
+# 2.2 mW that the held registers draw behind an enable mux
+[[goal]]
+figure = "sequential_power_mw"
+max = 17.7
+
+# The clock network's share: release 2.0's 7.05 mW less about 0.7 uW a register in the leaves that
+# stop below the bank gates, plus about 1 uW for each new gate and the SRAMs' drivers
+[[goal]]
+figure = "clock_power_mw"
+max = 6.8
 
 # Hand-off views of the recovered design, held to the ones that make views has just written
 [[rebuilt]]
