@@ -12,6 +12,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Layout: laypnr takes OpenROAD's Tcl
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
+# Gate-level simulation of the workload for the clock-gate activity check, with Verilator's options
+export SIMULATOR_COMMAND := poppy verilate
+
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE = tools/equiv.sh
 
