@@ -66,6 +66,7 @@ done
 # Scan chains and the four-state reset check
 check scan.log "^scan check: (PASS|FAIL)" tools/scan_check.sh $build/$stage.v $build/$stage.def
 [ "$stage" = final ] && check reset.log "RESET CHECK|reset check: (PASS|FAIL)" tools/reset_check.sh
+[ "$stage" = final ] && check reset_1g25.log "RESET CHECK|reset check: (PASS|FAIL)" tools/reset_check.sh --half-period 400
 
 # Hand-off views of each grade, read at a top level
 if [ "$stage" = recovered ]; then
@@ -77,6 +78,8 @@ if [ "$stage" = recovered ]; then
   done
   check views_faults.log "self-test" env LAYOUT_COMMAND="$layout" python3 scripts/check_views.py \
     --source recovered --view-sdc build/views/duc_1g25.sdc --block-sdc constraints/func_1g25.sdc --self-test
+  check gate_activity.log "^gate_activity: (PASS|FAIL)" python3 scripts/gate_activity.py $build/$stage.v
+  check gate_activity_faults.log "^gate_activity self-test: (PASS|FAIL)" python3 scripts/gate_activity.py --self-test $build/$stage.v
 fi
 
 if [ $status -ne 0 ]; then

@@ -33,6 +33,7 @@ step model python3 model/test_model.py
 step vectors python3 tests/gen_cases.py --check
 step rotator tests/unit/run_rotator.sh
 step reset_check tools/reset_check.sh
+step reset_check_1g25 tools/reset_check.sh --half-period 400
 step reset_check_fault tools/reset_check.sh --self-test
 step signoff_bench signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step signoff_bench_1g25 signoff run signoff/duc_1g25.toml --only lock,design,bench --out build/signoff-ci-1g25
