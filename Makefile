@@ -48,7 +48,7 @@ synth:
 # Floorplan with macros, keep-out, pins and power grid
 floorplan: synth
 	@$(STAMP) $(BUILD)/floorplan.stamp --log $(BUILD)/floorplan.log \
-	  --inputs $(BUILD)/synth.stamp tools/tools.mk flow/kit.tcl flow/floorplan.tcl $(FLOW_SDC) --env $(FLOW_ENV) \
+	  --inputs $(BUILD)/synth.stamp tools/tools.mk flow/kit.tcl flow/floorplan.tcl flow/pins.tcl $(FLOW_SDC) --env $(FLOW_ENV) \
 	  --values "$(LAYOUT_VERSION)" --outputs $(BUILD)/floorplan.odb -- $(LAYOUT) flow/floorplan.tcl
 
 # Scan flops in place of plain flops

@@ -49,11 +49,18 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -balance_levels -apply_ndr half {*}$::env(CTS_TOOL_ARGS)
 
-# Leave the root where the tree builder centres it on the sinks, within 20 um of the middle of the
-# core. Moving it to the middle lengthened the wire from the clock port, and cost a trial tree some
-# 4 ps of insertion delay.
+# Keep the root where the tree builder centres it on the sinks, but no further from the clock pin on
+# the south edge than the middle of the core. Moving it to the middle from the south lengthened the
+# wire from the clock port and cost a trial tree some 4 ps of insertion delay. A root 12 um north of
+# the middle cost the gated tree of release 2.1 some 7 ps, in the port wire and the southern branches.
 set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 lassign [$root getLocation] x y
+set middle [expr {round(($::env(CORE_MARGIN) + $::env(CORE_HEIGHT) / 2.0) * [$block getDbUnitsPerMicron])}]
+if {$y > $middle} {
+  $root setLocation $x $middle
+  detailed_placement
+  lassign [$root getLocation] x y
+}
 puts [format "cts: root %s at %.1f %.1f um" [$root getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
 # Find the free-running part of the tree of clk, ahead of every clock gate, with each net's depth
@@ -83,7 +90,8 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 # Aim the SRAM clock pins later than the stated offset. Their taps lie up to 120 um away, and routed,
-# such a pin came out 6 to 17 ps further ahead of the registers than this estimate put it.
+# such a pin came out from 4 ps later to 17 ps earlier, against the registers, than this estimate
+# put it in three trial layouts.
 set target [expr {$mean - $::env(SRAM_CLOCK_AIM)}]
 puts [format "cts: registers of clk at %.1f ps on average, SRAM clock pins aimed at %.1f ps" $mean $target]
 

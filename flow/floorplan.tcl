@@ -173,55 +173,11 @@ define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -h
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
-# Place pins by edge
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set matched [lmap port [get_ports $pattern] { get_full_name $port }]
-    lappend names {*}[lsort -dictionary $matched]
-  }
-  return $names
-}
-set west_top [expr {$die_height - 4.0}]
-set west_middle [expr {$die_height / 2.0}]
-set_io_pin_constraint -region left:[expr {$west_middle + 2.0}]-$west_top \
-  -pin_names [port_names {band_a_i* band_a_q* band_a_valid}]
-set_io_pin_constraint -region left:[expr {$west_middle - 2.0}]-[expr {$west_middle + 2.0}] \
-  -pin_names [port_names frame_strobe]
-set_io_pin_constraint -region left:4.0-[expr {$west_middle - 2.0}] \
-  -pin_names [port_names {band_b_i* band_b_q* band_b_valid}]
-
-# Put sample 0 of the DAC bus next to the keep-out and samples 1 and 3 at the top
-set east_bottom [expr {$keepout + 2.0}]
-set east_step [expr {($die_height - 4.0 - $east_bottom) / 4.0}]
-foreach sample {0 2 1 3} slot {0 1 2 3} {
-  set low [expr {$east_bottom + $slot * $east_step}]
-  set bits {}
-  for {set bit [expr {32 * $sample}]} {$bit < 32 * ($sample + 1)} {incr bit} {
-    lappend bits "dac_data\[$bit\]"
-  }
-  if {$sample == 0} {
-    lappend bits dac_valid
-  }
-  set_io_pin_constraint -region right:$low-[expr {$low + $east_step}] -pin_names $bits
-}
-
-# Keep the register port east of the north SRAMs
-set north_left [expr {$east_x + $ram_width + 4.0}]
-set_io_pin_constraint -region top:$north_left-[expr {$die_width - 4.0}] \
-  -pin_names [port_names {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}]
-
-# Put the clock near the middle of the south edge, test pins west of the keep-out
-set south_left [expr {$east_x + $ram_width + 4.0}]
-set south_right [expr {$die_width - $keepout - 2.0}]
-set south_middle [expr {$die_width / 2.0}]
-set_io_pin_constraint -region bottom:[expr {$south_middle - 2.0}]-[expr {$south_middle + 2.0}] \
-  -pin_names [port_names clk]
-set_io_pin_constraint -region bottom:$south_left-[expr {$south_middle - 2.0}] \
-  -pin_names [port_names {rst_n test_mode scan_en}]
-set_io_pin_constraint -region bottom:[expr {$south_middle + 2.0}]-$south_right \
-  -pin_names [port_names {scan_in* scan_out*}]
-place_pins -hor_layers M4 -ver_layers M5
+# Fix every pin where release 2.0 has it, so that the top level swaps the block in its footprint.
+# The file holds release 2.0's pins, which were placed by edge: band A above band B on the west
+# edge, the DAC bus on the east edge from sample 0 beside the keep-out, the register port on the
+# north edge east of the SRAMs, and the clock, resets and test pins on the south edge.
+source $::env(FLOW_DIR)/pins.tcl
 
 # Check the grid and the macros
 check_power_grid -net VDD -floorplanning

@@ -6,11 +6,7 @@ read_db $out_dir/scan.odb
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 
-# Spread the cells once to place the pins by their loads
-global_placement -skip_io -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
-place_pins -hor_layers M4 -ver_layers M5
-
-# Place again against timing with the pins fixed
+# Place against timing, with the pins fixed at the floorplan
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 estimate_parasitics -placement
 report_worst_slack -max
