@@ -118,9 +118,13 @@ module coef_loader (
       .gated_clk   (read_clk[m])
     );
 
+    logic [63:0] word;
+
     always_ff @(posedge read_clk[m]) begin
-      read_word[m] <= memory_read_data[m];
+      word <= memory_read_data[m];
     end
+
+    assign read_word[m] = word;
   end
 
   // Shadow port

@@ -59,12 +59,16 @@ module halfband_shared
       .gated_clk   (history_clk[lane])
     );
 
+    logic signed [15:0] line [2 * K - 1];
+
     always_ff @(posedge history_clk[lane]) begin
-      history[lane][0] <= sample[lane];
+      line[0] <= sample[lane];
       for (int k = 1; k < 2 * K - 1; k++) begin
-        history[lane][k] <= history[lane][k - 1];
+        line[k] <= line[k - 1];
       end
     end
+
+    assign history[lane] = line;
   end
 
   // Select one real lane a cycle
@@ -97,10 +101,16 @@ module halfband_shared
       .gated_clk   (held_clk[lane])
     );
 
+    logic signed [15:0] value;
+    logic               value_clamp;
+
     always_ff @(posedge held_clk[lane]) begin
-      held[lane] <= filtered;
-      held_clamp[lane] <= clamped;
+      value <= filtered;
+      value_clamp <= clamped;
     end
+
+    assign held[lane] = value;
+    assign held_clamp[lane] = value_clamp;
   end
 
   // Issue the pass-through sample two cycles ahead of the filtered one, behind a gate that opens on

@@ -45,3 +45,31 @@ gives, for the netlist synthesized at 800 ps:
 
 From here on, a change to the RTL of release 2.0 needs a reason from a report, a review or a
 failing test, and is recorded here with its commit.
+
+Release 2.1
+-----------
+
+Release 2.1 takes the RTL again for the clock gates. The gates went into rtl/ at commit 1f00355,
+and the trial (run 023) met its bounds with them: placed WNS at SS of -28.0 ps on release 2.0's
+pins, against a bound of -40 ps, and every gating check positive. The RTL of release 2.1 is frozen
+at that commit. The outline, pins, keep-out, SRAM places and power grid are release 2.0's. The
+floorplan script gives, for the netlist with the gates:
+
+.. code-block:: text
+
+   floorplan: cells 8352.4 um2 with 11049 flops at scan area, macros 2809.0 um2
+   floorplan: core 177.390 x 118.260 um, die 181.710 x 122.580 um, utilization 53.2%
+
+The gates replace the enable muxes of 2,179 registers, so the cells take 1.3 points less of the
+same core than release 2.0's. From here on, a change to the RTL of release 2.1 needs a reason from a
+report, a review or a failing test, and is recorded here with its commit.
+
+Changes after the freeze of release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Each lane's delay line in halfband 1, each held lane and each SRAM's read word is a register of its own generate block, assigned to the array that the datapath reads
+     - The sign-off's ``rtl`` check read the arrays written by one process for each gate as a memory, which no Liberty file holds, and failed in run 024's first sign-off; the mutant check could not model it either. The netlist and every latency are unchanged in function.
