@@ -49,6 +49,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -balance_levels -apply_ndr half {*}$::env(CTS_TOOL_ARGS)
 
+# Hold the spare flops from repair now that they are clocked. They must stay RVT for a later ECO, and
+# the setup repair swapped the last flop of a chain, which drives a scan output, to LVT.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Keep the root where the tree builder centres it on the sinks, but no further from the clock pin on
 # the south edge than the middle of the core. Moving it to the middle from the south lengthened the
 # wire from the clock port and cost a trial tree some 4 ps of insertion delay. A root 12 um north of
