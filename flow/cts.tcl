@@ -237,8 +237,12 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup, then hold at both corners with margin
-repair_design
+# Repair slew and load with the test pins free, as after the global route, then setup, then hold at
+# both corners with margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

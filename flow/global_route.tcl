@@ -20,9 +20,14 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# Repair slew, setup and hold on the global routes, then route what changed
+# Repair slew, setup and hold on the global routes, then route what changed. Repair slew and load
+# with the test pins free, because the timer follows no edge through a net that the constraints hold
+# constant, and the sign-off judges every net: an INVx1 ahead of ten inverters in the scan enable tree
+# read 323 ps of slew there against a limit of 320 ps.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports
+read_constraints $::env(SDC_FILE)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
