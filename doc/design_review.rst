@@ -211,3 +211,45 @@ release 1.2's footprint) was reviewed in the same way before the work began.
      - medium
      - The integration notes issue the split again at the 1.25 GHz current, with the block's measured drop, and ask the top level to repeat its IR analysis with four blocks at the new power.
      - ``ir_drop_pct`` in ``duc_1g25_recovered``, the split in the integration notes (runs 021, 022)
+
+Clock gating for release 2.1
+----------------------------
+
+The plan for release 2.1 (clock gates at the SRAMs and on the register banks that load at most
+once in two cycles, in release 2.0's footprint) was reviewed in the same way before the work began,
+against release 2.0's RTL, documents, flow and power report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - A reset term on every gate overwrites data that a core reset must keep. The staged low half-word keeps its value through a core reset. Gated with the reset in its enable, it loads the bridge's held write data on every reset cycle: the low half 0x89ABCDEF is staged, the core is reset, the high-half write 0xFFFF4567 arrives during the reset, and the word written is 0x0000_4567_FFFF_4567. The case of that time sent no request during the reset, so it passed with the fault. The port's acknowledged read data fails the same way.
+     - serious
+     - Only a gate whose bank is reset has the reset term. The staged half (``loader.staged_gate``) and the port's read data (``core_port.read_data_gate``) gate on their load condition alone.
+     - ``test=port_reset`` at both grades: the high half raised during the core reset, and an ``NCO_A`` read acknowledged three cycles before a core reset. Each fails on an RTL with a reset term on that gate, and the first passed the old case with it.
+   * - 32
+     - Two named enables were not the banks' load conditions. The loader's read words also load after a window read, so a gate on the load stage returns a word of the last set load to a register-port read. The NCO's frequency loads on ``apply``, 21 cycles after the swap, so a gate on the update strobe applies the previous retune's words.
+     - serious
+     - Each gate's enable is its bank's load condition as the RTL had it (``read_issued[m]``, ``apply``), and the specification lists every gate's enable.
+     - ``test=registers`` and ``test=retune`` at both grades, bit-exact against the model
+   * - 33
+     - The flow would drop the SRAM gates, and an ICGx1 cannot drive the macro pin. The clock-tree script disconnected each SRAM clock pin and reconnected it to a buffer tapped from the free tree, so a gate in the wrapper would drive nothing and the macro would run on the free clock (equivalence fails, power back near 59.5 mW). Driving the 25 fF pin directly, an ICGx1 gives about 200 ps of slew against a limit of 60 ps.
+     - serious
+     - Each SRAM's clock path is a tap of the free tree, the SRAM's gate, a driver of its own, then the pin. The clock-tree script takes the gate off the tree, taps its clock input at the arrival that puts the pin 30 ps ahead of the registers, and stops if a macro is not clocked by a gate that drives it alone. The own clock-tree check requires each pin to be driven through a driver behind a gate of its own.
+     - The clock-tree stage and ``scripts/clock_tree.tcl``; ``equiv``, ``electrical`` and ``power`` in the sign-off (runs 024, 025)
+   * - 34
+     - Most of the saving rested on the stand-in SRAM view. 13.3 of the 16.4 mW came from the view's clock-pin energy, charged on every edge with no condition on the chip enable. A compiled macro spends little on an idle edge, so a goal on total power alone would be met for a reason that silicon does not share.
+     - serious
+     - The two savings are reported apart, the SRAMs' as an estimate on the stand-in view. Goals on ``sequential_power_mw`` (19.3 and 17.7 mW) and ``clock_power_mw`` (7.5 and 6.8 mW) hold the standard cells' saving beside the total (48.0 and 44.5 mW).
+     - The three power goals in ``duc_1g25_recovered`` and ``duc_recovered``; the power by group in runs 023 and 024 and in the integration notes
+   * - 35
+     - The tests could not catch what the plan claimed. Release 2.0's mutant of a band gate's enable stuck at 1 already survived the testbench, a gate held open on the read words or shadow data changes nothing visible once the SRAM clock stops, the sign-off's mutant check runs only the locked testbench, and the control-logic draw had 3 survivors of 20 against a limit of 6.
+     - serious
+     - The verification plan claims only what the testbench sees. A project check reads the workload's activity on the gate-level netlist and requires each gate's output to pulse at its bank's load rate and each SRAM clock pin only on its enabled cycles. It is seen to fail with a gate held open. Surviving mutants are listed with their reasons.
+     - ``scripts/gate_activity.py`` and its self-test in the own checks of ``make signoff``; the sign-off's mutant check

@@ -152,14 +152,24 @@ Clock
 -----
 
 One tree serves each clock. The ``clk`` pin is at the middle of the south edge, and the tree
-builder centres the root buffer on the sinks, within 20 um of the middle of the core. Moving it to
-the middle lengthened the wire from the clock pin and cost a trial tree some 4 ps of insertion
-delay, so the flow leaves it where the tree builder puts it. The ten clock gates are instantiated in the RTL, and the tree builder
-balances the gated branches with the free ones. The ``reg_clk`` tree serves the 88 flops of the
-bridge and its reset synchronizer.
+builder centres the root buffer on the sinks, within 20 um of the middle of the core. The flow
+leaves it there, except that it never lets the root lie further from the clock pin than the middle
+of the core. Moving a root from the south to the middle lengthened the wire from the clock pin and
+cost a trial tree some 4 ps of insertion delay, and a root 12 um north of the middle cost the gated
+tree of release 2.1 some 7 ps. The ``reg_clk`` tree serves the 88 flops of the bridge and its reset
+synchronizer.
+
+The 41 clock gates are instantiated in the RTL, and the tree builder balances the branch below each
+gate with the rest of the tree, so no gate's clock input is a leaf of the registers' tree. Before
+detailed placement, the flow moves each bank's gate to the centre of the pins that it clocks, so that
+its own tree is short and the leaves that stop with it lie beside it. The two band path gates, each
+over a thousand registers, stay where global placement puts them. Before the tree is built, the
+bank gates are sized from ``ICGx1`` to ``ICGx3``. Behind an ``ICGx1`` the tree builder added a buffer
+stage that no free branch has and delayed the whole tree to match, which cost a trial tree 18 ps of
+insertion delay (run 023).
 
 Both trees are built of LVT buffers, ``BUFx16f`` and ``BUFx24`` on the trunk and ``BUFx12f`` at the
-leaves, with clusters of up to 30 sinks within 40 um and their wires estimated on M5. SLVT would leak
+leaves, with clusters of up to 30 sinks within 30 um and their wires estimated on M5. The tree builder clusters the gates' clock inputs as it does the registers', and a cluster of twelve gate inputs 40 um across loaded its buffer with 46 fF, which delayed every gated branch and so the whole balanced tree. Clusters of 30 um took 10 ps off the routed insertion delay (run 024). SLVT would leak
 about ten times as much, and RVT, about 1.55 times slower than SLVT at SS, would take the five
 levels of the tree past the insertion budget. A leaf drives about 14 fF, and ``BUFx12f`` leaves take
 about 10% off the clock power of ``BUFx16f`` ones for some 11 ps of insertion delay. A skew limit of 20 ps keeps the tree builder from spending skew on timing. The trunk nets,
@@ -167,13 +177,17 @@ which drive only clock buffers and gates, are routed on M4 to M7 at double spaci
 coupling on a long trunk wire cannot move a whole branch. The leaf nets keep the default rule and
 reach the register pins from M2.
 
-The SRAM clock pins are sinks of the register tree, not of a macro tree of their own. The flow takes
-them off the clock net while the tree is built, and then gives each SRAM a leaf driver of its own.
-That driver hangs on a third-level net of the free-running tree, one level above the registers'
-leaves, so that it stands in for the last stage of the tree. An SRAM clock pin loads a leaf as much
-as some 50 scan flops, so its driver is sized and placed for it: the flow tries the nearest
-third-level nets, each with an LVT ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` at three
-places between the tap and the pin, and keeps the one whose estimated arrival comes nearest the aim.
+Each SRAM is clocked through the gate in its wrapper, which opens on the macro's chip enable. The
+flow takes the four SRAM gates off the clock net while the tree is built, and then clocks each from
+a tap of the free-running tree through the gate and a driver of its own, then the pin. An SRAM clock
+pin loads a leaf as much as some 50 scan flops, and an ``ICGx1`` alone would give it about 200 ps of
+slew, so the gate drives only an LVT buffer sized for the pin. The flow tries the six free-tree nets
+at depth 1 to 3 within 120 um whose estimated arrival comes nearest the aim, each with a ``BUFx8``,
+``BUFx12f``, ``BUFx16f`` and ``BUFx24`` driver, with gate and driver side by side at three places
+between the tap and the pin, and keeps the one whose estimated arrival comes nearest the aim. The
+routed pins came out from 4 ps later to 17 ps earlier than the estimate in three trial layouts, so
+the estimate aims 25 ps ahead of the registers' mean. The flow stops if a macro is clocked by
+anything but a gate that drives it alone.
 
 The SRAMs are clocked 30 ps ahead of the registers' mean arrival at SS, within 10 ps. Their view is
 typical only, with 50 ps of setup and 50 ps of hold on every input, derated by 10%. The write data,
@@ -190,33 +204,38 @@ buffers' delay, to about half of its SS value.
 The budget is 250 ps of insertion delay and 25 ps of skew over the registers at SS, with 20 ps as
 the aim so that a later ECO has room, and 30 ps for the port registers against the mean.
 ``scripts/clock_tree.tcl`` measures them on the routed design, reports the SRAM pins apart from the
-registers, and finds every cell that drives a clock net, none of which may be SLVT. Every arrival
+registers, checks that each SRAM pin is driven by a driver of its own behind a gate of its own and
+that no gate lies behind another, and finds every cell that drives a clock net, none of which may be
+SLVT. Every arrival
 it gives is a late arrival of the rising edge at SS on extracted wires, with the 5% late derate and
 the sign-off's driver (``BUFx4_ASAP7_75t_R``) at the clock port.
 
-.. list-table:: Clock tree of ``clk`` at SS, routed and extracted (run 015)
+.. list-table:: Clock tree of ``clk`` at SS, routed and extracted (run 024, release 2.1)
    :header-rows: 1
 
    * - Quantity
      - Value
      - Budget
    * - Registers
-     - 10,961
+     - 11,031
      -
    * - Insertion delay, latest register
-     - 239.2 ps
+     - 246.4 ps
      - 250 ps
    * - Skew over the registers
-     - 13.8 ps
+     - 20.7 ps
      - 25 ps (aim 20 ps)
    * - SRAM clock pins against the registers' mean
-     - -27.5 to -33.3 ps
+     - -27.7 to -39.5 ps
      - -30 ps, within 10 ps
    * - Port registers, furthest from the mean
-     - 5.4 ps
+     - 9.5 ps
      - 30 ps
+   * - Clock gates, SRAM gates among them
+     - 41, 4, none behind another gate
+     - each SRAM pin behind a gate and a driver of its own
    * - Cells that drive clock nets
-     - 473 LVT buffers, 10 RVT clock gates
+     - 545 LVT buffers, 41 RVT clock gates
      - no SLVT
 
 .. image:: clock_tree.png

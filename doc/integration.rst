@@ -1,12 +1,12 @@
 Mallorca-DUC integration
 ========================
 
-This page is for the owner of the top level that places the four `duc` blocks of the transceiver. It covers the hand-off views, the block's edges, keep-out and supplies, its clocks and resets, and the budgets that the top must keep. Release 2.0 is one layout for two speed grades: a `clk` of 1.25 GHz for the 10 GS/s converter and of 1.125 GHz for the 9 GS/s one. Its outline, pins, keep-out, SRAM places and power grid are release 1.2's, so it takes release 1.2's place at the top unchanged. Its latencies in `clk` cycles are release 1.2's at both grades. The ports and registers are in the interface document (Mallorca-DUC interface).
+This page is for the owner of the top level that places the four `duc` blocks of the transceiver. It covers the hand-off views, the block's edges, keep-out and supplies, its power, its clocks and resets, and the budgets that the top must keep. Release 2.1 is one layout for two speed grades: a `clk` of 1.25 GHz for the 10 GS/s converter and of 1.125 GHz for the 9 GS/s one. It adds clock gates at the SRAMs and on the register banks that load at most once in two cycles. Its outline, pins, keep-out, SRAM places and power grid are release 2.0's, and its abstract equals release 2.0's, so it takes release 2.0's place at the top unchanged. Its function and latencies in `clk` cycles are release 2.0's at both grades. The ports and registers are in the interface document (Mallorca-DUC interface).
 
 Hand-off views
 --------------
 
-The views come from the recovered layout of release 2.0, closed at 1.25 GHz and signed off as `duc_1g25_recovered` at 1.25 GHz and as `duc_recovered` at 1.125 GHz. `make views` writes them into build/views/. One abstract and one timing model for each corner serve both grades, because their arcs do not depend on the period, and each grade has its own constraints. The abstract, the two timing models and both sets of constraints are committed under views/, and the sign-off check `rebuilt` of each grade's recovered configuration holds the abstract, the models and that grade's constraints to the ones that `make views` has just written. GDS, netlist and parasitics are not committed, and `make views` builds them.
+The views come from the recovered layout of release 2.1, closed at 1.25 GHz and signed off as `duc_1g25_recovered` at 1.25 GHz and as `duc_recovered` at 1.125 GHz. `make views` writes them into build/views/. One abstract and one timing model for each corner serve both grades, because their arcs do not depend on the period, and each grade has its own constraints. The abstract, the two timing models and both sets of constraints are committed under views/, and the sign-off check `rebuilt` of each grade's recovered configuration holds the abstract, the models and that grade's constraints to the ones that `make views` has just written. GDS, netlist and parasitics are not committed, and `make views` builds them.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,9 @@ Reading the views at a top level
 
 `make signoff` runs scripts/check_views.py for each grade after the recovered design's sign-off. It reads the technology LEF, the abstract and one timing model into a top level (`duc_top`) that instantiates the block and brings every port out under its own name, applies the grade's constraints (`duc_1g25.sdc` or `duc.sdc`), and takes the worst setup and hold slack of each port to each clock. It does the same on the flat recovered block with its parasitics and the grade's block constraints, one corner a session, and compares the two. It also holds the abstract to the floorplan: its size equals the die, every port is a pin on its planned edge and layer, VDD and VSS are pins on M9, M1 to M7 are obstructed, and M1 to M5 are open over the keep-out. With `--self-test` it moves one pin from M4 to M6 and lengthens one setup arc by 40 ps, and each of those must fail. CI runs the abstract part on the committed `duc.lef` against the placed floorplan.
 
-The tolerance is 2 ps on each port check. Both sides read the same constraints, so a difference in slack is a difference in the setup or hold requirement of an input, or in the clock to output of an output. The model looks its arcs up in tables of input slew and output load, which the flat timing computes at the exact load, so interpolation between the table's load points (2.3, 5.8 and 46 fF around the 5 fF load) gives differences of a few tenths of a picosecond. 2 ps is three times the worst one seen (0.48 ps in release 1.0, 0.38 ps in release 1.1, 0.65 ps in release 1.2, 0.54 ps in release 2.0) and a quarter of 1% of the core period. The reset bounds ignore the clock latency, but the model's arcs already contain it, so for `rst_n` and `reg_rst_n` the script adds the early clock arrival at the capturing register to the flat slack before it compares.
+The tolerance is 2 ps on each port check. Both sides read the same constraints, so a difference in slack is a difference in the setup or hold requirement of an input, or in the clock to output of an output. The model looks its arcs up in tables of input slew and output load, which the flat timing computes at the exact load, so interpolation between the table's load points (2.3, 5.8 and 46 fF around the 5 fF load) gives differences of a few tenths of a picosecond. 2 ps is three times the worst one seen (0.48 ps in release 1.0, 0.38 ps in release 1.1, 0.65 ps in release 1.2, 0.54 ps in release 2.0, 0.43 ps in release 2.1) and a quarter of 1% of the core period. The reset bounds ignore the clock latency, but the model's arcs already contain it, so for `rst_n` and `reg_rst_n` the script adds the early clock arrival at the capturing register to the flat slack before it compares.
 
-.. list-table:: Worst difference of each kind of port check at 1.25 GHz, model minus flat block (run 021)
+.. list-table:: Worst difference of each kind of port check at 1.25 GHz, model minus flat block (run 024)
    :header-rows: 1
 
    * - Corner
@@ -48,61 +48,61 @@ The tolerance is 2 ps on each port check. Both sides read the same constraints, 
    * - SS
      - input setup
      - 134
-     - `reg_we`
-     - 3060.85
-     - 3060.86
-     - +0.01
+     - `reg_wdata[29]`
+     - 3053.46
+     - 3053.45
+     - -0.01
    * - SS
      - input hold
      - 132
-     - `scan_in[9]`
-     - 19.93
-     - 19.93
-     - 0.00
+     - `reg_wdata[15]`
+     - 26.60
+     - 26.61
+     - +0.01
    * - SS
      - output setup
      - 179
-     - `scan_out[1]`
-     - 114.02
-     - 113.48
-     - -0.54
+     - `scan_out[16]`
+     - 2906.03
+     - 2905.60
+     - -0.43
    * - SS
      - output hold
      - 179
-     - `scan_out[7]`
-     - 179.20
-     - 178.90
-     - -0.30
+     - `scan_out[5]`
+     - 173.64
+     - 173.35
+     - -0.29
    * - FF
      - input setup
      - 134
-     - `reg_wdata[15]`
-     - 3094.98
-     - 3094.97
+     - `scan_in[5]`
+     - 226.71
+     - 226.70
      - -0.01
    * - FF
      - input hold
      - 132
      - `scan_in[9]`
-     - 28.64
-     - 28.64
+     - 38.09
+     - 38.09
      - 0.00
    * - FF
      - output setup
      - 179
-     - `dac_valid`
-     - 274.01
-     - 273.67
-     - -0.34
+     - `dac_data[35]`
+     - 317.55
+     - 317.18
+     - -0.37
    * - FF
      - output hold
      - 179
-     - `scan_out[14]`
-     - 63.89
-     - 63.75
-     - -0.14
+     - `dac_data[103]`
+     - 42.38
+     - 42.22
+     - -0.16
 
-At 1.125 GHz every worst port and every difference is the same, and only the output setup slacks are larger, by the 88.9 ps between the periods (202.91 ps at SS and 362.90 ps at FF in the flat block).
+At 1.125 GHz every worst port and every difference is the same, and only the slacks of the paths on `clk` that the period bounds are larger, by the 88.9 ps between the periods (at FF, 315.60 ps of input setup on `scan_in[5]` and 406.44 ps of output setup on `dac_data[35]` in the flat block). The worst checks at SS are on `reg_clk` or hold, which do not depend on the grade.
 
 Edges and keep-out
 ------------------
@@ -116,7 +116,34 @@ Supplies and IR drop
 
 Signals inside the block use M1 to M7, so the top may route over the block only on M8 and M9, between the block's straps. VDD and VSS are vertical M9 straps, 1.6 um wide at a pitch of 10.8 um, and are the block's supply pins. Horizontal M8 straps of the same width and pitch lie under them and are obstructions in the abstract. Connect the top's grid to every M9 strap.
 
-Static IR drop inside the block, with its straps fed ideally, follows its current. At 1.25 GHz the recovered block draws 62.6 mW on the sign-off's workload and drops 0.82% of the supply (5.76 mV at 0.7 V), against 0.75% at release 1.2's 57.0 mW (run 021). The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps now have 1.18% of the supply to spend, not the 1.25% that release 1.2's notes gave. At 1.25 GHz each of the four blocks draws about 10% more current than release 1.2's at 1.125 GHz. Repeat the top level's IR analysis with four blocks at 62.6 mW each and hold its drop to 1.18%.
+Power
+-----
+
+The block's power in the sign-off's power check (the sustained workload at TT, extracted wires, recovered design, run 024) is given below with the SRAMs' share apart. The SRAMs' figure is an estimate on the kit's typical-only stand-in view. Release 2.1's gates stop the SRAMs' clock on idle edges, which that view charges in full, so most of the drop from release 2.0 (13.44 mW at 1.25 GHz) rests on the view, and a compiled macro would show less of it. Budget each macro at the requirements' 1.5 mW plus its leakage. The standard cells' figure rests on the kit's Liberty.
+
+.. list-table:: Power of one block, recovered (run 024)
+   :header-rows: 1
+
+   * - Grade
+     - Total
+     - Standard cells
+     - SRAMs (estimate)
+     - Release 2.0 total
+   * - 1.25 GHz
+     - 45.08 mW (36.1 pJ a cycle)
+     - 38.55 mW
+     - 6.53 mW
+     - 62.56 mW
+   * - 1.125 GHz
+     - 41.93 mW (37.2 pJ a cycle)
+     - 35.41 mW
+     - 6.52 mW
+     - 57.69 mW
+
+Static IR drop
+--------------
+
+Static IR drop inside the block, with its straps fed ideally, follows its current. At 1.25 GHz the recovered block draws 45.1 mW on the sign-off's workload and drops 0.80% of the supply (5.61 mV at 0.7 V), 0.73% at 1.125 GHz (run 024). Against 0.82% at release 2.0's 62.6 mW, the block's drop fell far less than its power; run 024 did not locate where the worst drop lies. The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps have 1.20% of the supply to spend. Each block's current is about 28% lower than release 2.0's at 1.25 GHz, so a top grid that met 1.18% with release 2.0 meets 1.20% with release 2.1. Repeat the top level's IR analysis with four blocks at 45.1 mW each.
 
 .. list-table:: IR drop split at the 1.25 GHz current
    :header-rows: 1
@@ -125,11 +152,11 @@ Static IR drop inside the block, with its straps fed ideally, follows its curren
      - Share of the 2% limit
      - Basis
    * - Block, measured
-     - 0.82%
-     - sign-off's static analysis at 62.6 mW, straps fed ideally (run 021)
+     - 0.80%
+     - sign-off's static analysis at 45.1 mW, straps fed ideally (run 024)
    * - Top level's grid and bumps
-     - 1.18%
-     - the rest of the limit, with four blocks at 62.6 mW each
+     - 1.20%
+     - the rest of the limit, with four blocks at 45.1 mW each
 
 Clocks and resets
 -----------------
@@ -138,7 +165,7 @@ Every arrival in this section is the mean over the registers of the midpoint bet
 the late arrival of the rising edge, with the 5% derates, which is how the port budgets count, and
 it names its corner and whether a sharp edge or the sign-off's BUFx4 drives the clock pin.
 
-.. list-table:: Mean clock arrival at the registers (run 021, the recovered design, both grades)
+.. list-table:: Mean clock arrival at the registers (run 024, the recovered design, both grades)
    :header-rows: 1
 
    * - Clock
@@ -146,26 +173,26 @@ it names its corner and whether a sharp edge or the sign-off's BUFx4 drives the 
      - FF, sharp edge at the pin
      - SS, BUFx4 driving the pin
      - FF, BUFx4 driving the pin
-     - Release 1.2, SS and FF, sharp edge
+     - Release 2.0, SS and FF, sharp edge
    * - `clk`
-     - 184.2 ps
-     - 116.8 ps
-     - 207.8 ps
-     - 126.2 ps
-     - 177.7 ps, 113.8 ps
+     - 188.3 ps
+     - 120.4 ps
+     - 216.1 ps
+     - 131.0 ps
+     - 184.2 ps, 116.8 ps
    * - `reg_clk`
-     - 49.2 ps
-     - 31.7 ps
-     - 63.5 ps
-     - 37.8 ps
-     - 48.3 ps, 30.8 ps
+     - 49.9 ps
+     - 32.4 ps
+     - 63.3 ps
+     - 38.2 ps
+     - 49.2 ps, 31.7 ps
 
 The first two columns are the insertion delay that the timing models hold, and the next two are
 those of the block's sign-off, whose ports are driven by a BUFx4. The arrivals do not depend on the
-grade. The tree of `clk` was built again for release 2.0 and arrives 6.5 ps later at SS and 3.0 ps
-later at FF than release 1.2's: balance the top's tree to these figures. The input and DAC
-registers are clocked within 7 ps of the mean. The four SRAMs are clocked 31 to 37 ps ahead of the
-registers at SS and 14 to 20 ps ahead at FF, inside the block, and the models already hold that.
+grade. The tree of `clk` was built again for release 2.1 and arrives 4.1 ps later at SS and 3.6 ps
+later at FF than release 2.0's: balance the top's tree to these figures. The input and DAC
+registers are clocked within 7 ps of the mean. The four SRAMs are clocked 25 to 38 ps ahead of the
+registers at SS and 20 to 22 ps ahead at FF, inside the block, and the models already hold that.
 The register port clock `reg_clk` is asynchronous to `clk`. Give each `duc` instance's clock pins
 the same arrival in the top's tree, since the DAC buses of the four blocks meet at the converter
 interface.
@@ -219,4 +246,4 @@ In shift mode (`test_mode` and `scan_en` high, both clocks at 100 MHz) the block
 Spare cells
 -----------
 
-The base layers hold 33 clusters of 17 RVT spare cells for a later metal-only ECO, on a grid of 7 columns and 5 rows (pitch 25.34 x 23.65 um), so that every register has a cluster within 17.2 um. Each cluster holds two scan flops, inverters and buffers of two sizes, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AO22, AOI22, OAI22 and two tie cells, with inputs tied low and outputs open. Cells are named `spare_<column>_<row>_<kind>`, column 0 at the west edge and row 0 at the south edge, and doc/floorplan.rst lists a cluster and shows the grid in doc/spare_cells.png. Release 2.0 uses none of them. The spare flops sit on the scan chains with their data tied, so an ECO that uses one rewires only its data input and output, and the chains stay balanced.
+The base layers hold 33 clusters of 17 RVT spare cells for a later metal-only ECO, on a grid of 7 columns and 5 rows (pitch 25.34 x 23.65 um), so that every register has a cluster within 17.2 um. Each cluster holds two scan flops, inverters and buffers of two sizes, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AO22, AOI22, OAI22 and two tie cells, with inputs tied low and outputs open. Cells are named `spare_<column>_<row>_<kind>`, column 0 at the west edge and row 0 at the south edge, and doc/floorplan.rst lists a cluster and shows the grid in doc/spare_cells.png. Releases 2.0 and 2.1 use none of them. The spare flops sit on the scan chains with their data tied, so an ECO that uses one rewires only its data input and output, and the chains stay balanced.

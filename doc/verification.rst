@@ -108,6 +108,15 @@ Every run starts by resetting both domains, writes one or two coefficient sets t
      - `DAC_FORMAT` in mid-traffic with both bands enabled. Offset binary is set and cleared at aligned strobes, written twice between strobes in each order, and written in the cycle of a strobe, which leaves the change to the following strobe. Two realigning strobes change the format, so each mute starts with one cycle in the old zero code. A core reset alone in offset binary is followed by a `CONTROL` read in its first cycle after, which must return bit 3 set, and a port reset alone by a read in its first cycle after. Both resets together, the port's reaching the core inside the core's, clear the bit, which reads back as zero. `CONTROL` is read back after every write.
      - 21, 25
 
+Clock gates
+-----------
+
+The testbench sees a clock gate only through the registers behind it, where their values reach the DAC bus or a register read. No gate was held shut in turn; the sign-off's mutant check draws stuck enables among its mutants (Surviving mutants). Every gate was held open in turn on the placed netlist. Behind 21 of the 41 gates the bank has no hold path left, so it loads in every cycle and the runs fail. Behind the other 20 (the four SRAM gates, the read words, the shadow data, the port's read data, the armed and swap banks, the four active tap banks, halfband 1's outputs and held lane 2, and the two band paths) a bank that loads in every cycle holds the same values wherever they are read, and every run passes. The testbench claims nothing about those gates beyond their function.
+
+A project check covers them. `scripts/gate_activity.py` runs the workload (`test=workload`, 1.125 GHz vectors) on a gate-level netlist with a monitor that it writes from the netlist, counts the output pulses of every gate and the edges of every SRAM clock pin with the macro's chip enable, and holds them to tests/cases/gate_activity.csv. A bank gate must pulse at its bank's load rate (one cycle in four or one in two, within 0.5% over the testbench's measurement window) and never more often over the run. A gate whose bank loads on events (register writes, set loads, swaps, applies) must stay within the bound that the workload's register traffic gives. An SRAM clock pin must rise only in cycles in which its chip enable is high, and in each of them. `make signoff` runs it on the recovered netlist with its self-test, which holds halfband 1's output gate, the port's read-data gate and SRAM 0's gate open in turn, each of which the testbench misses, and requires the check to fail on each. With every gate held open in turn, the check fails on all 41.
+
+The check depends on the workload's vectors. If the generator changes the workload's resets, strobes or register traffic, the bounds of the event gates must be derived again. It runs one random start (seed 1).
+
 Limits
 ------
 
@@ -120,7 +129,7 @@ No run lets a band's FIR output clamp within `BAND_FILL_CYCLES` after that band 
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off command left the seven survivors below with the first ten runs. Each was repeated in simulation and followed to the pins. Two are now killed, by `test=test_mode` and by the random data between valids. The other five change nothing that the ports show under any input that the interface allows, and they stay listed here. With the twelve runs of the 1.125 GHz grade on the RTL with `DAC_FORMAT`, 28 of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic are caught, with the same five survivors, and the runs reach all 577 lines and 177 branches. Three mutants of that draw fall in the logic of `DAC_FORMAT` (the `CONTROL` match of the bit's write enable, the synchronized port reset stuck at 0, and one bit of the DAC register's XOR inverted), and `test=dac_format` catches all three. The mutant and coverage checks run on the 1.125 GHz grade only, because both grades simulate the same RTL.
+The mutant check of the sign-off command draws its mutants from the RTL, so each change of the RTL draws anew. On the RTL of release 2.1, with the twelve runs of the 1.125 GHz grade, all 30 mutants drawn over all modules and 19 of the 20 drawn in control logic are caught, and the runs reach every line and branch. The check set two control mutants aside by its own rule and drew others in their place (the last two rows below). The one survivor is the window read's half select (third row). An earlier draw, on the RTL at commit 1f00355, left five survivors, which the check could not try for equivalence, because it could not model a memory that the lanes' delay lines behind separate gates had become in its reading of the RTL. The table lists every mutant of both draws that was not caught. Each was repeated as a hand edit of the RTL, passed all twelve runs, and was compared with the committed RTL at every port in every cycle. None changes a value that the interface defines, so no run can catch them, and they stay listed. The design is not changed to remove a mutant. The mutant and coverage checks run on the 1.125 GHz grade only, because both grades simulate the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -129,25 +138,20 @@ The mutant check of the sign-off command left the seven survivors below with the
    * - Mutant
      - Verdict
      - Reason
-   * - coupled_fir.sv:38, bit 13 of band A's second Q history word inverted at the register output
-     - not observable
-     - The register's hold path feeds the inverted bit back, so the stored bit toggles in every cycle and reads correctly in phases 1 and 3, the only cycles in which the FIR reads that word and the history shifts. A wrong value is shifted on only after a slot of odd length, which only a realign from phase 1 or the first slot after a core reset gives. Both mute the DAC bus and the saturation flags for `FILL_CYCLES` (192), and the wrong sample has left the datapath about 130 cycles after it enters.
-   * - reset_sync.sv:25, the test mode bypass of the port reset stuck asserted
-     - killed
-     - `test=test_mode` gets no acknowledge.
    * - clock_gate.sv:10, enable of band A's path clock gate stuck at 1
      - not observable
-     - A power-saving enable. A path that keeps running differs from a stopped one only in samples that the band's sum mask keeps off the bus for `BAND_FILL_CYCLES` (128) after the band is enabled again, and the clamps of a disabled band are not recorded.
-   * - coef_loader.sv:135, the half select of a window read captured in every cycle instead of at the accepted access
+     - A power-saving enable. Halfband 2 and the rotator of band A keep running while the band is disabled. They are feed-forward pipelines, and the last difference leaves them 16 cycles after the band is enabled again, while `mask_a` keeps the band out of the sum and of `SAT_BAND` for `BAND_FILL_CYCLES` (128). The activity check catches it (Clock gates).
+   * - fir_multiplier.sv:27, sub-filter AA's `imag_real` multiplier, bit 8 of the real tap stuck at 0 in the compare of one recoded row with 3'b001
      - not observable
-     - The bridge holds the address from the request to the acknowledge, so both capture the same bit for every read. They differ only in `reg_rdata` of a window write's acknowledge, which the interface leaves undefined. A window access cannot meet a load either (see Limits). A port reset or test mode still leaves two accesses about 30 core cycles apart, against a load of `LOAD_CYCLES` (5).
-   * - halfband_shared.sv:98, band A's I output of halfband 1 loaded at lanes 0 and 2 instead of lane 3
+     - The compare goes wrong only when tap bits 9:7 are 011, and there the row's x2 term, which the netlist tests first, gives the same product. Simulating every sample and tap pair of an equivalent edit finds no difference, and the multiplier with the edit is proved equal to the original. No AA tap of any run has 011 in bits 9:7 in any case.
+   * - coef_loader.sv:162, the half select of a window read captured in every cycle instead of at the accepted access
      - not observable
-     - It loads the same held value one cycle early and holds it through lane 3, so the output is wrong only in cycles in which halfband 2 does not take it. The lane order departs from 0, 1, 2, 3 only after a realign or a core reset, under the 192-cycle mute.
-   * - halfband_shared.sv:84, the held result and clamp of lane 2 loaded in every cycle
+     - The bridge holds the address from the request to the acknowledge, so every read returns the right half. Only `reg_rdata` of a window write's acknowledge changes (17 acknowledges in the twelve runs), which the interface leaves undefined.
+   * - fir_subfilter.sv:30, the reset term dropped from the gate of sub-filter BA's shadow tap bank
      - not observable
-     - They are read only in the cycle after lane 2, when they hold lane 2's result as before. The lane order changes only under the mute, as above.
-   * - input_stage.sv:88, a slot end loads the holding register of band A's I with the input register instead of zero
-     - killed
-     - The old vectors drove zero on the band inputs between valids. With random data there, a missed slot or a slot of a disabled band feeds that data into both FIR outputs (drawn twice, and caught first by `test=realign` and by `test=test_mode`).
+     - A core reset no longer clears that shadow bank. The bank reaches the active taps only at a swap, which needs `SHADOW_READY`. The reset clears it, and only a complete load sets it again, after the load has written both halves of every shadow bank.
+   * - coef_loader.sv:128, `shadow_word` reset to 1 instead of 0
+     - not observable
+     - The shadow banks are cleared during the reset whatever `shadow_word` holds, and `shadow_write` is reset too. It rises no earlier than load stage 2, by when `shadow_word` has followed `load_stage[3]`, which is 0, in every cycle since the reset.
 
+A variant of the second survivor, in which the first matching case item wins instead of the netlist's order, would be observable with an AA real tap in 384 to 511, 1408 to 1535, -640 to -513 or -1664 to -1537 while band A carries a nonzero Q input. The random sets draw the main tap from 900 to 1300 and the echoes from -120 to 120, so no run has such a tap. The survivors were repeated at 1.125 GHz only and with one random start, and no proof covers the whole block, because the sign-off's prover cannot model the design.
