@@ -548,7 +548,7 @@ def plant_faults(def_path, config_path, folder, routed=False):
         return re.sub(r"(fakeram_256x64 \+ FIXED \( -?\d+ -?\d+ \)) FN", r"\1 N", text, count=1)
 
     def move_pin():
-        return re.sub(r"(- band_a_i\[0\] \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \))",
+        return re.sub(r"(- band_a_i\[0\] \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))",
                       lambda m: f"{m.group(1)}{die[2]} {m.group(3)}{m.group(4)}", text, count=1, flags=re.S)
 
     def break_chain():
