@@ -149,7 +149,7 @@ them) was reviewed in the same way before the work began.
    * - 21
      - A core reset alone sends an offset-binary converter to negative full scale. With the format bit cleared by the core reset, every word is 0x0000 through the reset and the 192-cycle mute, and with the band enables also cleared, ``dac_valid`` then rises on 0x0000 samples until the host writes ``CONTROL`` again and a strobe passes.
      - serious
-     - ``DAC_FORMAT`` and the format in effect survive a core reset alone and a port reset alone, and are cleared only while both resets are asserted, the port reset reaching the core through a two-flop synchronizer. The integration notes ask for both resets to overlap at power-up, and for the converter's output to be enabled only after the format has taken effect.
+     - ``DAC_FORMAT`` and the format in effect survive a port reset alone and a core reset alone that starts at least four ``reg_clk`` cycles and two ``clk`` cycles after ``reg_rst_n`` rises, and are cleared only while both domains are in reset, the port reset reaching the core through a two-flop synchronizer. The integration notes ask for both resets to overlap at power-up, and for the converter's output to be enabled only after the format has taken effect.
      - ``test=dac_format``: a core reset alone in offset binary and a port reset alone, each with a ``CONTROL`` read in the first cycle after, and both resets together
    * - 22
      - Changing ``rtl/`` in place breaks the base. ``duc`` and ``duc_recovered`` compare the base netlist with ``rtl/``, so with the new bit there the base fails ``rtl`` (three ``CONTROL`` flops against four) and ``bench`` (the new case expects 0x8000 words).

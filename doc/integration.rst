@@ -227,9 +227,9 @@ Port budgets count from the mean arrival, as the neighbouring blocks' do, and ar
      - 600 ps into the reset synchronizers, no hold
      - the same
 
-Hold `rst_n` asserted until `reg_rst_n` has been asserted for at least four `reg_clk` cycles at power-up. Each reset may then be released or asserted alone.
+Hold `rst_n` asserted until `reg_rst_n` has been asserted for at least four `reg_clk` cycles at power-up. Each reset may then be released or asserted alone. A core reset keeps the format only when `rst_n` falls at least four `reg_clk` cycles and two `clk` cycles after `reg_rst_n` rises (about 28.5 ns at 150 MHz); one that starts sooner may clear both registers. A port reset keeps them when `reg_rst_n` falls after the core has left reset.
 
-The two resets must overlap at power-up, because only that clears `DAC_FORMAT` (bit 3 of `CONTROL`) and the format in effect. Either reset alone keeps both, so that a converter in offset binary keeps its mid-scale code through a core reset and the mute after it. The port reset reaches the core through a two-flop synchronizer, and the plan (Mallorca-DUC plan, Clocks, resets and crossings) derives the shortest overlap: both pins asserted together for two `reg_clk` cycles (13.3 ns, which is 17 `clk` cycles at 1.25 GHz and 15 at 1.125 GHz). The order above gives four. Before that overlap both registers, and so bit 15 of every word of `dac_data`, are unknown.
+The two resets must overlap at power-up, because `DAC_FORMAT` (bit 3 of `CONTROL`) and the format in effect are cleared only while both domains are in reset. Either reset alone keeps both, with the separation above, so that a converter in offset binary keeps its mid-scale code through a core reset and the mute after it. The port reset reaches the core through a two-flop synchronizer, and the plan (Mallorca-DUC plan, Clocks, resets and crossings) derives the shortest overlap: both pins asserted together for two `reg_clk` cycles (13.3 ns, which is 17 `clk` cycles at 1.25 GHz and 15 at 1.125 GHz). The order above gives four. Before that overlap both registers, and so bit 15 of every word of `dac_data`, are unknown.
 
 Enable the converter's output in this order:
 

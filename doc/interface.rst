@@ -73,18 +73,20 @@ Band samples are 16-bit two's complement I and Q, sampled at the rising edge of 
 Register port
 -------------
 
-The register port is a request and acknowledge port on `reg_clk`. The host raises `reg_req` with `reg_addr`, `reg_we` and `reg_wdata` and holds all four until `reg_ack` is high. `reg_ack` is high for exactly one cycle and carries `reg_rdata` in that cycle. The host then lowers `reg_req` for at least one cycle before the next request. After a register port reset the host must also lower `reg_req` before it raises a new request, because the bridge takes a request only after it has seen `reg_req` low. `reg_rdata` is zero outside the acknowledge cycle, and on the acknowledge of a write it carries no defined value. Addresses are byte addresses of 32-bit registers, and bits 1:0 of `reg_addr` are ignored. Unmapped reads return zero, unmapped writes are ignored, and both are acknowledged.
+The register port is a request and acknowledge port on `reg_clk`. The host raises `reg_req` with `reg_addr`, `reg_we` and `reg_wdata` and holds all four until `reg_ack` is high. `reg_ack` is high for exactly one cycle and carries `reg_rdata` in that cycle. The host then lowers `reg_req` for at least one cycle before the next request. After a register port reset the host must also lower `reg_req` before it raises a new request, because the bridge takes a request only after it has seen `reg_req` low. The bridge takes a request from the fifth rising edge of `reg_clk` after `reg_rst_n` rises (the third in test mode), and a low `reg_req` that it samples during the reset counts as seen. `reg_clk` may run at any rate up to 150 MHz and may stop between accesses. `reg_rdata` is zero outside the acknowledge cycle, and on the acknowledge of a write it carries no defined value. Addresses are byte addresses of 32-bit registers, and bits 1:0 of `reg_addr` are ignored. Unmapped reads return zero, unmapped writes are ignored, and both are acknowledged.
 
 At power-up, keep `rst_n` asserted until `reg_rst_n` has been asserted for at least four `reg_clk` cycles. The core side of the handshake is not reset, so a request level left over from power-up in the bridge would otherwise be performed as an access that no host made. The same order clears `DAC_FORMAT`, which needs both resets asserted together for at least two `reg_clk` cycles (see the specification's clocks, resets and crossings).
 
-With an offset-binary converter, keep its output disabled until the format has taken effect, because until then a muted bus carries 0x0000, the converter's negative full scale. Write `CONTROL` with `DAC_FORMAT` set, wait for its `reg_ack`, and enable the converter's output after the next frame strobe. The bus carries offset binary from cycle `U + 1` of that strobe. A later reset of either domain alone keeps the format.
+With an offset-binary converter, keep its output disabled until the format has taken effect, because until then a muted bus carries 0x0000, the converter's negative full scale. Write `CONTROL` with `DAC_FORMAT` set, wait for its `reg_ack`, and enable the converter's output after the next frame strobe. The bus carries offset binary from cycle `U + 1` of that strobe. A later reset of either domain alone keeps the format, provided that a core reset starts late enough after a port reset (see Order rules).
 
 A request crosses to the core through two synchronizer flops, is performed there, and is acknowledged through two more in the `reg_clk` domain. An access therefore takes about four `reg_clk` cycles and a few core cycles.
 
-For verification, let `r` be the rising edge of `reg_clk` at which the bridge takes the request (`reg_req` sampled high, the bridge idle), and `j` the first rising edge of `clk` after `r`, with the core out of reset. A `clk` edge at the same instant as `r` does not count. A register write is performed at edge `j + 2`, so the register holds the new value from cycle `j + 2`. A `SET_INDEX` write arms the update from cycle `j + 2`, and the shadow set is ready (`SHADOW_READY`) from cycle `j + 2 + LOAD_CYCLES`. A window access is performed at edge `j + 2` unless the loader holds the SRAM in that cycle, and then in the first cycle that it does not. `LOAD_CYCLES` is given in `duc_pkg` and in the reference model.
+For verification, let `r` be the rising edge of `reg_clk` at which the bridge takes the request (`reg_req` sampled high, the bridge idle), and `j` the first rising edge of `clk` after `r`. A `clk` edge at the same instant as `r` does not count. A register write is performed at edge `j + 2`, so the register holds the new value from cycle `j + 2`. A read performed at edge `j + 2` returns the values held in cycle `j + 1`. An access whose edge `j + 2` falls in a core reset is performed at the first normal edge, the fifth after `rst_n` rises. A `SET_INDEX` write arms the update from cycle `j + 2`, and the shadow set is ready (`SHADOW_READY`) from cycle `j + 2 + LOAD_CYCLES`. A window access is performed at edge `j + 2` unless the loader holds the SRAM in that cycle, and then in the first cycle that it does not. `LOAD_CYCLES` is given in `duc_pkg` and in the reference model.
 
 Register map
 ------------
+
+Bits that the tables do not name read as zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +167,7 @@ Register map
      - an update is armed and waits for a frame strobe
    * - 22:16
      - `ACTIVE_SET`
-     - index of the set in the active taps
+     - index of the set in the active taps, 0 after a core reset, when the taps are zero
 
 .. list-table:: CONTROL
    :header-rows: 1
@@ -190,13 +192,8 @@ Register map
      - 0 two's complement, 1 offset binary on `dac_data`
      - both resets together
      - at the next frame strobe
-   * - 31:4
-     - none
-     - read as zero, writes ignored
-     -
-     -
 
-Bit 3 exists from release 1.2, and earlier releases read it as zero. The NCO words, like bit 2, take effect only through an update, when `SET_INDEX` is written (see the specification's updates). A core reset alone clears bits 2:0 and keeps bit 3.
+Bit 3 exists from release 1.2, and earlier releases read it as zero. The NCO words, like bit 2, take effect only through an update, when `SET_INDEX` is written (see the specification's updates). A core reset alone clears bits 2:0 and keeps bit 3 when it starts late enough after a port reset (see Order rules).
 
 Coefficient window
 ------------------
@@ -240,6 +237,6 @@ Order rules
    * - Register port reset during an access
      - The access may or may not have been performed. The bridge acknowledges nothing in reset and starts the next request only after the core's acknowledge has fallen.
    * - Core reset and register port reset at once
-     - `DAC_FORMAT` and the format in effect are cleared if both pins are asserted together for at least two `reg_clk` cycles, and a shorter overlap may or may not clear them. Either reset alone keeps them.
+     - `DAC_FORMAT` and the format in effect are cleared if both pins are asserted together for at least two `reg_clk` cycles, and a shorter overlap may or may not clear them. A core reset keeps the format only when `rst_n` falls at least four `reg_clk` cycles and two `clk` cycles after `reg_rst_n` rises (about 28.5 ns at 150 MHz); one that starts sooner may clear both registers. A port reset keeps them when `reg_rst_n` falls after the core has left reset.
    * - A write and a status event on one flag in one cycle
      - The event wins, so the flag stays set.

@@ -237,7 +237,7 @@ The first sample filtered with the new set therefore meets the new frequency. A 
 Band enables
 ------------
 
-The control register's band enable bits take effect at the next update point `U`, whether or not an update is armed, so that every channel of the transceiver switches on the same frame. A disabled band ignores its valids (and records no underrun or overrun), contributes zero to the band sum from `U` on, and its band path clock stops at `U`. Its FIR history and halfband 1's shared lane keep running, so the band feeds zeros into its FIR history while it is off. When a band is enabled again, its path restarts from the state that it held, and its sum mask stays off until `BAND_FILL_CYCLES` cycles after `U`, so the sum takes zero for that band until the stale samples have left the path.
+The control register's band enable bits take effect at the next update point `U`, whether or not an update is armed, so that every channel of the transceiver switches on the same frame. A disabled band ignores its valids (and records no underrun or overrun), contributes zero to the band sum from `U` on, and its band path clock stops at `U`. Its FIR history and halfband 1's shared lane keep running, so the band feeds zeros into its FIR history while it is off. When a band is enabled again, its path restarts from the state that it held, and its sum mask stays off until `BAND_FILL_CYCLES` cycles after `U`, so the sum takes zero for that band until the stale samples have left the path. A valid sampled at edge `U` is taken under the new enables.
 
 DAC format
 ----------
@@ -251,12 +251,12 @@ The written bit reads back from the cycle in which the write is performed, but i
 
 A `CONTROL` write performed at edge `U - 1` or earlier takes effect at that update point. A write performed at edge `U` itself comes too late for it, so the format in effect keeps its old value and the new one takes effect at the following strobe, as the band enables do. Of several writes between two strobes, the last one takes effect. A write requested during a core reset is performed in the first cycle after the reset, like every access.
 
-The bit and the format in effect describe the converter, not the state of the core, so a reset of one domain alone keeps them (see Clocks, resets and crossings). An offset-binary converter then receives its mid-scale code, not negative full scale, through a core reset and the mute that follows it.
+The bit and the format in effect describe the converter, not the state of the core, so a reset of one domain alone keeps them, provided that a core reset starts late enough after a port reset (see Clocks, resets and crossings). An offset-binary converter then receives its mid-scale code, not negative full scale, through a core reset and the mute that follows it.
 
 Status flags
 ------------
 
-The underrun flag of a band is set when a slot of an enabled band passes with no valid, and the overrun flag when a second valid arrives in one slot of an enabled band. Neither is recorded in the slot that a realign cuts short, nor while the core is in reset. The realign flag is set by a strobe that moves the phase. The saturation flags record clamps in cycles in which the DAC bus is not muted: FIR outputs, band stages (halfband 1, halfband 2, rotators and band sum) and composite stages (halfbands 3 and 4). A clamp in a band's own stages (its FIR output, its halfband 1 lanes, its halfband 2 and its rotator) counts only while the band is enabled and its sum mask is on, because a stopped band path holds stale samples. Each stage records its clamps in its own cycle, so a clamp within about 12 cycles of a mask edge or of the end of a mute may or may not be counted. All flags are sticky and cleared by writing one, and an event in the cycle of the write wins.
+The underrun flag of a band is set when a slot of an enabled band passes with no valid, and the overrun flag when a second valid arrives in one slot of an enabled band. Neither is recorded in the slot that a realign cuts short, nor while the core is in reset. The realign flag is set by a strobe that moves the phase. The saturation flags record clamps in cycles in which the DAC bus is not muted: FIR outputs, band stages (halfband 1, halfband 2, rotators and band sum) and composite stages (halfbands 3 and 4). A clamp in a band's own stages (its FIR output, its halfband 1 lanes, its halfband 2 and its rotator) counts only while the band is enabled and its sum mask is on, because a stopped band path holds stale samples. Each stage records its clamps in its own cycle, so a clamp within about 12 cycles of a mask edge or of either end of a mute may or may not be counted. A realign starts a mute with clamps of the same slots still in the earlier stages. All flags are sticky and cleared by writing one, and an event in the cycle of the write wins.
 
 Coefficient memories
 --------------------
@@ -293,13 +293,13 @@ The two clocks are asynchronous. The register port bridge, a four-phase handshak
 
 Each domain has its own reset input (`rst_n` for `clk`, `reg_rst_n` for `reg_clk`). Each is asserted asynchronously into a two-flop reset synchronizer and released through it. The synchronizer's output then passes through two plain flops, and only the second drives the synchronous resets, the blocking of accesses and the reset term of the clock gate enables. Every flop in a domain therefore sees the assertion in the same cycle. In the core domain the logic is reset at the third rising edge after `rst_n` falls and leaves reset at the fifth rising edge after `rst_n` rises, which is the first edge of slot phase 0 at which inputs are accepted. The DAC bus is muted during reset and for `FILL_CYCLES` cycles from that fifth edge. The logic behind the synchronizers is reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
 
-Only control registers and the tap banks are reset. Datapath registers flush, and the DAC bus is muted for `FILL_CYCLES` cycles after reset. A core reset alone resets the control logic, the register file, the phase accumulators and both tap banks, flushes the datapath and keeps the SRAM contents, the staged half-word, `DAC_FORMAT` and the format in effect. Band valids and frame strobes are ignored while it lasts.
+Only control registers and the tap banks are reset. Datapath registers flush, and the DAC bus is muted for `FILL_CYCLES` cycles after reset. A core reset alone resets the control logic and the register file, clears the phase accumulators, the frequency words in effect and both tap banks to zero, flushes the datapath and keeps the SRAM contents and the staged half-word. It keeps `DAC_FORMAT` and the format in effect when it starts late enough after a port reset (see below). Band valids and frame strobes are ignored while it lasts.
 
 The core side of the register handshake is not reset with the core. Its acknowledge level follows the synchronized request and falls only after the request has fallen, which also clears it at power-up while the bridge holds the request low. No access is performed while the core is in reset, and read data changes only when an access is performed. A request that arrives during a core reset waits and completes afterwards. An access performed before a reset completes with its own data and is never performed twice.
 
 A register port reset alone clears the bridge and keeps every register of the core domain. A request in flight may or may not have been performed. The bridge leaves reset waiting for the core's acknowledge level to fall, so that no stale acknowledge completes the next request, and it acknowledges nothing while in reset.
 
-`DAC_FORMAT` and the format in effect are cleared only while both resets are asserted. The port reset is passed into the core domain through a two-flop synchronizer, and both registers are cleared at every rising edge of `clk` that ends a cycle in which the core is in reset and the synchronized port reset is asserted. As after a strobe, the muted bus takes the cleared format one edge after the registers. In the `reg_clk` domain the port reset is asserted from the second rising edge after `reg_rst_n` falls. It reaches the core domain two `clk` edges later, or three when the synchronizer's first flop resolves late. After `rst_n` rises, the core stays in reset for at least three more `clk` cycles. The two reset pins must therefore be asserted together for at least two `reg_clk` cycles (13.3 ns), in whichever order they fall and rise. That is 17 `clk` cycles at 1.25 GHz and 15 at 1.125 GHz. In `test_mode` the reset synchronizers are bypassed and the core leaves reset two edges earlier, so the overlap must be two `reg_clk` cycles and two `clk` cycles. A shorter overlap may or may not clear the format. The power-up order in the interface document meets this.
+`DAC_FORMAT` and the format in effect are cleared only while both domains are in reset. The port reset is passed into the core domain through a two-flop synchronizer, and both registers are cleared at every rising edge of `clk` that ends a cycle in which the core is in reset and the synchronized port reset is asserted. As after a strobe, the muted bus takes the cleared format one edge after the registers. In the `reg_clk` domain the port reset is asserted from the second rising edge after `reg_rst_n` falls. It reaches the core domain two `clk` edges later, or three when the synchronizer's first flop resolves late. After `rst_n` rises, the core stays in reset for at least three more `clk` cycles. The two reset pins must therefore be asserted together for at least two `reg_clk` cycles (13.3 ns), in whichever order they fall and rise. That is 17 `clk` cycles at 1.25 GHz and 15 at 1.125 GHz. In `test_mode` the reset synchronizers are bypassed and the core leaves reset two edges earlier, so the overlap must be two `reg_clk` cycles and two `clk` cycles. A shorter overlap may or may not clear the format. The power-up order in the interface document meets this. A core reset keeps the format only when `rst_n` falls at least four `reg_clk` cycles and two `clk` cycles after `reg_rst_n` rises (about 28.5 ns at 150 MHz); one that starts sooner may clear both registers. A port reset keeps them when `reg_rst_n` falls after the core has left reset.
 
 Clock gating
 ------------

@@ -27,7 +27,7 @@ The half period of `clk` is `+period_ns` / 2 rounded to a whole picosecond, whic
 
 The host side of the register port changes its outputs just after a `reg_clk` edge. The generator maps each access to the core cycle at which it is performed, using the interface's verification timing. The bridge takes a request at the next `reg_clk` edge, or at the first edge after it leaves a port reset. `j` is the first `clk` edge after that, and the access is performed at `j + 2`.
 
-A reset is asserted at the third rising edge of its clock after the pin falls. It is released at the fifth rising edge after the pin rises, or at the third in test mode, where the pins bypass the two synchronizer flops. The reference model knows only the synchronized release, so the generator hands it each test mode core reset two lines shorter. An access that meets a core reset at or before `j + 2` is performed two cycles after the core leaves reset. Register reads are compared with the model's `STATUS` at `j + 1`, with any bit left out that changes between `j` and `j + 3`, and with the values of the other registers as written. Bit 3 of `CONTROL` is taken from the model's `DAC_FORMAT` at `j + 1`, because a reset of either domain alone keeps it.
+A reset is asserted at the third rising edge of its clock after the pin falls. It is released at the fifth rising edge after the pin rises, or at the third in test mode, where the pins bypass the two synchronizer flops. The reference model knows only the synchronized release, so the generator hands it each test mode core reset two lines shorter. An access whose edge `j + 2` falls in a core reset is performed at the first normal edge, the fifth after `rst_n` rises (`c' + 4` in the reference model's conventions). Register reads are compared with the model's `STATUS` at `j + 1`, with any bit left out that changes between `j` and `j + 3`, and with the values of the other registers as written. Bit 3 of `CONTROL` is taken from the model's `DAC_FORMAT` at `j + 1`, which the model clears only at edges at which both domains are in reset.
 
 The generator also gives the model the port reset `reg_rst` as the core's synchronizer samples it at each `clk` edge. It is high from the second `reg_clk` edge after `reg_rst_n` falls up to the edge before the port leaves reset, and unknown before the first port reset.
 
@@ -120,11 +120,11 @@ The check depends on the workload's vectors. If the generator changes the worklo
 Limits
 ------
 
-The register port allows one access at a time, and accesses that follow each other are performed at least six `reg_clk` cycles apart, because the bridge takes a request only after the acknowledge of the last one has fallen. That is about 45 core cycles at 1.125 GHz and 50 at 1.25 GHz. These runs start accesses eight `reg_clk` cycles apart, which is about 60 and 67 core cycles. A load takes `LOAD_CYCLES` (5) cycles, so no access that follows a set index write can meet its load. The first three order rules of the interface (loader and window access on one SRAM, window write during a load, set index during a load) are therefore not reached at the pins, and `test=load_race` performs its window accesses just after the load. A strobe during a load is reached, because the strobe is a pin. For the same reason no run places a strobe while an earlier update's NCO words still wait, since the next update cannot be armed within `NCO_LATENCY` (21) cycles.
+The register port allows one access at a time, and accesses that follow each other are performed at least six `reg_clk` cycles apart, because the bridge takes a request only after the acknowledge of the last one has fallen. That is about 45 core cycles at 1.125 GHz and 50 at 1.25 GHz. These runs start accesses eight `reg_clk` cycles apart, which is about 60 and 67 core cycles. A load takes `LOAD_CYCLES` (5) cycles, so no access that follows a set index write can meet its load. The first three order rules of the interface (loader and window access on one SRAM, window write during a load, set index during a load) are therefore not reached at the pins, and `test=load_race` performs its window accesses just after the load. A strobe during a load is reached, because the strobe is a pin. A strobe while an earlier update's NCO words still wait is reachable too: a `SET_INDEX` write performed up to 15 cycles after a swap at `U` is loaded before `U + 21`, so a strobe can meet the waiting words, and the design then swaps nothing until a strobe at `U + 21` or later, as the order rule says. No run covers that case.
 
-A run judges nothing before the first core reset has acted, and it writes every SRAM word that it loads, so its outcome does not depend on the power-up state of the flops or the memories. `DAC_FORMAT` and the format in effect are cleared only while both resets overlap, which in every run's power-up happens first at edge 19 at 1.25 GHz and at edge 17 at 1.125 GHz, so `dac_data` is compared from cycle 20 or 18 on. Until then bit 15 of each word depends on the power-up state of those two registers. The release 1.1 vectors, which compare those cycles, fail on the RTL with `DAC_FORMAT` from some random starts. A flop whose asynchronous reset pin is low from time zero sees no falling edge in simulation, so the synchronizer may act one edge late, and the DAC bus is not compared at the first reset edge. At power-up the bridge's request flop is random until the port reset acts. Each run therefore holds `rst_n` low until that reset has cleared the request and the cleared level has passed the synchronizer, so that the core never performs a request that no host made. This is shorter than the order that the interface asks of a host (`rst_n` held until `reg_rst_n` has been asserted for four `reg_clk` cycles), and the two resets still overlap for nine `clk` edges (19 to 27 at 1.25 GHz, 17 to 25 at 1.125 GHz), which clear `DAC_FORMAT`.
+A run judges nothing before the first core reset has acted, and it writes every SRAM word that it loads, so its outcome does not depend on the power-up state of the flops or the memories. `DAC_FORMAT` and the format in effect are cleared only while both domains are in reset, which in every run's power-up happens first at edge 19 at 1.25 GHz and at edge 17 at 1.125 GHz, so `dac_data` is compared from cycle 20 or 18 on. Until then bit 15 of each word depends on the power-up state of those two registers. The release 1.1 vectors, which compare those cycles, fail on the RTL with `DAC_FORMAT` from some random starts. A flop whose asynchronous reset pin is low from time zero sees no falling edge in simulation, so the synchronizer may act one edge late, and the DAC bus is not compared at the first reset edge. At power-up the bridge's request flop is random until the port reset acts. Each run therefore holds `rst_n` low until that reset has cleared the request and the cleared level has passed the synchronizer, so that the core never performs a request that no host made. This is shorter than the order that the interface asks of a host (`rst_n` held until `reg_rst_n` has been asserted for four `reg_clk` cycles), and the two resets still overlap for nine `clk` edges (19 to 27 at 1.25 GHz, 17 to 25 at 1.125 GHz), which clear `DAC_FORMAT`.
 
-No run lets a band's FIR output clamp within `BAND_FILL_CYCLES` after that band is enabled while the other band keeps the DAC bus live. There the reference model leaves `SAT_FIR` clear, because it counts a band's clamps only under its sum mask, while the design sets it. The specification does not decide between the two, so the check is left out until it does. The read data that comes with the acknowledge of a write is not defined by the interface and is not checked.
+The design counts a band's FIR clamps only under its sum mask, as the reference model does, and the plan's status flags decide the case: a FIR clamp within `BAND_FILL_CYCLES` after the band is enabled, while the other band keeps the DAC bus live, does not set `SAT_FIR`. No run covers that case. The read data that comes with the acknowledge of a write is not defined by the interface and is not checked.
 
 Surviving mutants
 -----------------

@@ -257,10 +257,11 @@ class Case:
 
     def performed_cycle(self, start):
         """Core edge at which an access raised at register edge start is performed."""
-        cycle = self.request_edge(start)
-        while any(self.reset_edge(cycle + step) for step in range(3)):
+        cycle = self.request_edge(start) + 2
+        # An access whose edge j + 2 falls in a core reset is performed at the first normal edge
+        while self.reset_edge(cycle):
             cycle += 1
-        return cycle + 2
+        return cycle
 
     def operation(self, kind, address=0, data=0, start=None, note=""):
         start = self.reg_cursor if start is None else start
