@@ -33,7 +33,7 @@ export NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
 .PHONY: all synth floorplan scan place timing check-floorplan check-floorplan-faults check-routed-faults \
   check-density equiv early ci ci-flow cts global-route route final picture signoff signoff-base recover signoff-recovered views \
-  eco spare-picture \
+  eco spare-picture sram-slack \
   commit-views clean-flow clock-picture
 
 all: place
@@ -209,6 +209,20 @@ views: recover
 	cp $(BUILD)/recovered.v $(VIEWS)/duc.v
 	cp $(BUILD)/final.spef $(VIEWS)/duc.spef
 	@ls $(VIEWS)
+
+# Setup at SS and hold at FF at each SRAM's inputs on the recovered database, in both grades
+SRAM_SLACK := build/sram_slack
+sram-slack: recover
+	@mkdir -p $(SRAM_SLACK)
+	@for grade in 1g25 1g125; do \
+	  sdc=constraints/func$$(test $$grade = 1g25 && echo _1g25).sdc; \
+	  for corner in slow fast; do \
+	    env SRAM_CORNER=$$corner SRAM_DB=$(BUILD)/recovered.odb SRAM_SPEF=$(BUILD)/final.spef SRAM_SDC=$$sdc \
+	      SRAM_REPORT=$(SRAM_SLACK)/$${grade}_$$corner.csv $(LAYOUT) scripts/sram_slack.tcl \
+	      > $(SRAM_SLACK)/$${grade}_$$corner.log 2>&1 || { tail -n 5 $(SRAM_SLACK)/$${grade}_$$corner.log; exit 1; }; \
+	    tail -n +2 $(SRAM_SLACK)/$${grade}_$$corner.csv | sed "s/^/$$grade,/"; \
+	  done; \
+	done
 
 # Copy the released abstract, models and constraints into views/
 commit-views: views

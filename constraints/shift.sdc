@@ -21,9 +21,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so it carries twice the derate of the cells.
+# The SRAM has a typical view only, so its arcs carry twice the derate of the cells, and its setup
+# and hold checks 10% more time than the view gives. A -cell_delay derate leaves the checks as they are.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # Hold the chains in shift, with resets bypassed and clock gates open
 set_case_analysis 1 [get_ports scan_en]

@@ -190,7 +190,8 @@ the estimate aims 25 ps ahead of the registers' mean. The flow stops if a macro 
 anything but a gate that drives it alone.
 
 The SRAMs are clocked 30 ps ahead of the registers' mean arrival at SS, within 10 ps. Their view is
-typical only, with 50 ps of setup and 50 ps of hold on every input, derated by 10%. The write data,
+typical only, with 50 ps of setup and 50 ps of hold on every input, which the constraints raise by
+10% to 55 ps. The write data,
 address and enables come from the coefficient loader's RVT scan flops, whose clock-to-output at FF
 leaves those inputs short of the hold window when the SRAM is clocked with them, so each would need
 hold buffers. An SRAM clocked earlier moves its hold window back by the offset. The read data goes
@@ -365,5 +366,6 @@ below lose the 88.9 ps between the periods at 1.25 GHz.
      - none
      - at most 600 ps
 
-The SRAMs have only a typical view, so their delays carry a 10% derate in place of 5%, and their
-read data is registered beside their pins.
+The SRAMs have only a typical view, so their delays carry a 10% derate in place of 5%, their setup
+and hold checks take 10% more time than the view gives (55 ps), and their read data is registered
+beside their pins.

@@ -480,7 +480,7 @@ At the slow corner (SS, 0.63 V, 100 C) the period less 27 ps of uncertainty, 5% 
      - about 328 ps
      - about 417 ps
 
-The layout is synthesized with the 1.25 GHz constraints, and synthesis aims at 85% of that period (680 ps). The SRAMs have only a typical view, so they are derated by 10%, and their read data is registered beside their pins. No multicycle path is used.
+The layout is synthesized with the 1.25 GHz constraints, and synthesis aims at 85% of that period (680 ps). The SRAMs have only a typical view, so their delays and their setup and hold checks are derated by 10%, and their read data is registered beside their pins. No multicycle path is used.
 
 The block is flat, so there is no hierarchy to time flat, and its sign-off timing is the whole timing of the block.
 
