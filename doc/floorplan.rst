@@ -211,7 +211,7 @@ SLVT. Every arrival
 it gives is a late arrival of the rising edge at SS on extracted wires, with the 5% late derate and
 the sign-off's driver (``BUFx4_ASAP7_75t_R``) at the clock port.
 
-.. list-table:: Clock tree of ``clk`` at SS, routed and extracted (run 024, release 2.1)
+.. list-table:: Clock tree of ``clk`` at SS, routed and extracted (run 026)
    :header-rows: 1
 
    * - Quantity
@@ -221,22 +221,22 @@ the sign-off's driver (``BUFx4_ASAP7_75t_R``) at the clock port.
      - 11,031
      -
    * - Insertion delay, latest register
-     - 246.4 ps
+     - 244.9 ps
      - 250 ps
    * - Skew over the registers
-     - 20.7 ps
+     - 21.5 ps
      - 25 ps (aim 20 ps)
    * - SRAM clock pins against the registers' mean
-     - -27.7 to -39.5 ps
+     - -22.7 to -34.0 ps
      - -30 ps, within 10 ps
    * - Port registers, furthest from the mean
-     - 9.5 ps
+     - 5.3 ps
      - 30 ps
    * - Clock gates, SRAM gates among them
      - 41, 4, none behind another gate
      - each SRAM pin behind a gate and a driver of its own
    * - Cells that drive clock nets
-     - 545 LVT buffers, 41 RVT clock gates
+     - 531 LVT buffers, 41 RVT clock gates
      - no SLVT
 
 .. image:: clock_tree.png

@@ -1,12 +1,12 @@
 Mallorca-DUC integration
 ========================
 
-This page is for the owner of the top level that places the four `duc` blocks of the transceiver. It covers the hand-off views, the block's edges, keep-out and supplies, its power, its clocks and resets, and the budgets that the top must keep. Release 2.1 is one layout for two speed grades: a `clk` of 1.25 GHz for the 10 GS/s converter and of 1.125 GHz for the 9 GS/s one. It adds clock gates at the SRAMs and on the register banks that load at most once in two cycles. Its outline, pins, keep-out, SRAM places and power grid are release 2.0's, and its abstract equals release 2.0's, so it takes release 2.0's place at the top unchanged. Its function and latencies in `clk` cycles are release 2.0's at both grades. The ports and registers are in the interface document (Mallorca-DUC interface).
+This page is for the owner of the top level that places the four `duc` blocks of the transceiver. It covers the hand-off views, the block's edges, keep-out and supplies, its power, its clocks and resets, and the budgets that the top must keep. The block is one layout for two speed grades: a `clk` of 1.25 GHz for the 10 GS/s converter and of 1.125 GHz for the 9 GS/s one. Since release 2.1 it has clock gates at the SRAMs and on the register banks that load at most once in two cycles. Its outline, pins, keep-out, SRAM places and power grid are release 2.0's, and its abstract equals release 2.0's, so it takes release 2.0's place at the top unchanged. Its function and latencies in `clk` cycles are release 2.0's at both grades. The ports and registers are in the interface document (Mallorca-DUC interface).
 
 Hand-off views
 --------------
 
-The views come from the recovered layout of release 2.1, closed at 1.25 GHz and signed off as `duc_1g25_recovered` at 1.25 GHz and as `duc_recovered` at 1.125 GHz. `make views` writes them into build/views/. One abstract and one timing model for each corner serve both grades, because their arcs do not depend on the period, and each grade has its own constraints. The abstract, the two timing models and both sets of constraints are committed under views/, and the sign-off check `rebuilt` of each grade's recovered configuration holds the abstract, the models and that grade's constraints to the ones that `make views` has just written. GDS, netlist and parasitics are not committed, and `make views` builds them.
+The views come from the recovered layout of run 026, which rebuilt release 2.1 with the SRAM's setup and hold checks derated by 10%. It is closed at 1.25 GHz and signed off as `duc_1g25_recovered` at 1.25 GHz and as `duc_recovered` at 1.125 GHz. `make views` writes them into build/views/. One abstract and one timing model for each corner serve both grades, because their arcs do not depend on the period, and each grade has its own constraints. The abstract, the two timing models and both sets of constraints are committed under views/, and the sign-off check `rebuilt` of each grade's recovered configuration holds the abstract, the models and that grade's constraints to the ones that `make views` has just written. GDS, netlist and parasitics are not committed, and `make views` builds them.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,9 @@ Reading the views at a top level
 
 `make signoff` runs scripts/check_views.py for each grade after the recovered design's sign-off. It reads the technology LEF, the abstract and one timing model into a top level (`duc_top`) that instantiates the block and brings every port out under its own name, applies the grade's constraints (`duc_1g25.sdc` or `duc.sdc`), and takes the worst setup and hold slack of each port to each clock. It does the same on the flat recovered block with its parasitics and the grade's block constraints, one corner a session, and compares the two. It also holds the abstract to the floorplan: its size equals the die, every port is a pin on its planned edge and layer, VDD and VSS are pins on M9, M1 to M7 are obstructed, and M1 to M5 are open over the keep-out. With `--self-test` it moves one pin from M4 to M6 and lengthens one setup arc by 40 ps, and each of those must fail. CI runs the abstract part on the committed `duc.lef` against the placed floorplan.
 
-The tolerance is 2 ps on each port check. Both sides read the same constraints, so a difference in slack is a difference in the setup or hold requirement of an input, or in the clock to output of an output. The model looks its arcs up in tables of input slew and output load, which the flat timing computes at the exact load, so interpolation between the table's load points (2.3, 5.8 and 46 fF around the 5 fF load) gives differences of a few tenths of a picosecond. 2 ps is three times the worst one seen (0.48 ps in release 1.0, 0.38 ps in release 1.1, 0.65 ps in release 1.2, 0.54 ps in release 2.0, 0.43 ps in release 2.1) and a quarter of 1% of the core period. The reset bounds ignore the clock latency, but the model's arcs already contain it, so for `rst_n` and `reg_rst_n` the script adds the early clock arrival at the capturing register to the flat slack before it compares.
+The tolerance is 2 ps on each port check. Both sides read the same constraints, so a difference in slack is a difference in the setup or hold requirement of an input, or in the clock to output of an output. The model looks its arcs up in tables of input slew and output load, which the flat timing computes at the exact load, so interpolation between the table's load points (2.3, 5.8 and 46 fF around the 5 fF load) gives differences of a few tenths of a picosecond. 2 ps is three times the worst one seen (0.48 ps in release 1.0, 0.38 ps in release 1.1, 0.65 ps in release 1.2, 0.54 ps in release 2.0, 0.43 ps in release 2.1, 0.35 ps in run 026) and a quarter of 1% of the core period. The reset bounds ignore the clock latency, but the model's arcs already contain it, so for `rst_n` and `reg_rst_n` the script adds the early clock arrival at the capturing register to the flat slack before it compares.
 
-.. list-table:: Worst difference of each kind of port check at 1.25 GHz, model minus flat block (run 024)
+.. list-table:: Worst difference of each kind of port check at 1.25 GHz, model minus flat block (run 026)
    :header-rows: 1
 
    * - Corner
@@ -48,61 +48,61 @@ The tolerance is 2 ps on each port check. Both sides read the same constraints, 
    * - SS
      - input setup
      - 134
-     - `reg_wdata[29]`
-     - 3053.46
-     - 3053.45
+     - `reg_addr[11]`
+     - 3060.28
+     - 3060.27
      - -0.01
    * - SS
      - input hold
      - 132
-     - `reg_wdata[15]`
-     - 26.60
-     - 26.61
-     - +0.01
+     - `scan_in[9]`
+     - 2.72
+     - 2.72
+     - 0.00
    * - SS
      - output setup
      - 179
-     - `scan_out[16]`
-     - 2906.03
-     - 2905.60
-     - -0.43
+     - `reg_rdata[5]`
+     - 3001.56
+     - 3001.24
+     - -0.32
    * - SS
      - output hold
      - 179
-     - `scan_out[5]`
-     - 173.64
-     - 173.35
-     - -0.29
+     - `scan_out[7]`
+     - 153.52
+     - 153.24
+     - -0.28
    * - FF
      - input setup
      - 134
-     - `scan_in[5]`
-     - 226.71
-     - 226.70
+     - `scan_in[16]`
+     - 3007.59
+     - 3007.58
      - -0.01
    * - FF
      - input hold
      - 132
      - `scan_in[9]`
-     - 38.09
-     - 38.09
+     - 24.05
+     - 24.05
      - 0.00
    * - FF
      - output setup
      - 179
-     - `dac_data[35]`
-     - 317.55
-     - 317.18
-     - -0.37
+     - `dac_valid`
+     - 304.64
+     - 304.29
+     - -0.35
    * - FF
      - output hold
      - 179
-     - `dac_data[103]`
-     - 42.38
-     - 42.22
-     - -0.16
+     - `scan_out[1]`
+     - 63.79
+     - 63.56
+     - -0.23
 
-At 1.125 GHz every worst port and every difference is the same, and only the slacks of the paths on `clk` that the period bounds are larger, by the 88.9 ps between the periods (at FF, 315.60 ps of input setup on `scan_in[5]` and 406.44 ps of output setup on `dac_data[35]` in the flat block). The worst checks at SS are on `reg_clk` or hold, which do not depend on the grade.
+At 1.125 GHz every worst port and every difference is the same, and only the slacks of the paths on `clk` that the period bounds are larger, by the 88.9 ps between the periods (at FF, 393.53 ps of output setup on `dac_valid` in the flat block). The worst checks at SS are on `reg_clk` or hold, which do not depend on the grade.
 
 Edges and keep-out
 ------------------
@@ -119,9 +119,9 @@ Signals inside the block use M1 to M7, so the top may route over the block only 
 Power
 -----
 
-The block's power in the sign-off's power check (the sustained workload at TT, extracted wires, recovered design, run 024) is given below with the SRAMs' share apart. The SRAMs' figure is an estimate on the kit's typical-only stand-in view. Release 2.1's gates stop the SRAMs' clock on idle edges, which that view charges in full, so most of the drop from release 2.0 (13.44 mW at 1.25 GHz) rests on the view, and a compiled macro would show less of it. Budget each macro at the requirements' 1.5 mW plus its leakage. The standard cells' figure rests on the kit's Liberty.
+The block's power in the sign-off's power check (the sustained workload at TT, extracted wires, recovered design, run 026) is given below with the SRAMs' share apart. The SRAMs' figure is an estimate on the kit's typical-only stand-in view. Release 2.1's gates stop the SRAMs' clock on idle edges, which that view charges in full, so most of the drop from release 2.0 (13.44 mW at 1.25 GHz) rests on the view, and a compiled macro would show less of it. Budget each macro at the requirements' 1.5 mW plus its leakage. The standard cells' figure rests on the kit's Liberty.
 
-.. list-table:: Power of one block, recovered (run 024)
+.. list-table:: Power of one block, recovered (run 026)
    :header-rows: 1
 
    * - Grade
@@ -130,20 +130,20 @@ The block's power in the sign-off's power check (the sustained workload at TT, e
      - SRAMs (estimate)
      - Release 2.0 total
    * - 1.25 GHz
-     - 45.08 mW (36.1 pJ a cycle)
-     - 38.55 mW
+     - 45.16 mW (36.1 pJ a cycle)
+     - 38.63 mW
      - 6.53 mW
      - 62.56 mW
    * - 1.125 GHz
-     - 41.93 mW (37.2 pJ a cycle)
-     - 35.41 mW
+     - 42.00 mW (37.3 pJ a cycle)
+     - 35.48 mW
      - 6.52 mW
      - 57.69 mW
 
 Static IR drop
 --------------
 
-Static IR drop inside the block, with its straps fed ideally, follows its current. At 1.25 GHz the recovered block draws 45.1 mW on the sign-off's workload and drops 0.80% of the supply (5.61 mV at 0.7 V), 0.73% at 1.125 GHz (run 024). Against 0.82% at release 2.0's 62.6 mW, the block's drop fell far less than its power; run 024 did not locate where the worst drop lies. The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps have 1.20% of the supply to spend. Each block's current is about 28% lower than release 2.0's at 1.25 GHz, so a top grid that met 1.18% with release 2.0 meets 1.20% with release 2.1. Repeat the top level's IR analysis with four blocks at 45.1 mW each.
+Static IR drop inside the block, with its straps fed ideally, follows its current. At 1.25 GHz the recovered block draws 45.2 mW on the sign-off's workload and drops 0.83% of the supply (5.78 mV at 0.7 V), 0.75% at 1.125 GHz (run 026). Against 0.82% at release 2.0's 62.6 mW, the block's drop did not fall with its power; no run has located where the worst drop lies. The specification allows 2% from the bumps to the cells, and the drops of the two levels add, so the top's own grid and bumps have 1.17% of the supply to spend. Each block's current is about 28% lower than release 2.0's at 1.25 GHz, so a top grid that met 1.18% with release 2.0 at 62.6 mW a block meets 1.17% at 45.2 mW, if its drop scales with the current. Repeat the top level's IR analysis with four blocks at 45.2 mW each.
 
 .. list-table:: IR drop split at the 1.25 GHz current
    :header-rows: 1
@@ -152,11 +152,11 @@ Static IR drop inside the block, with its straps fed ideally, follows its curren
      - Share of the 2% limit
      - Basis
    * - Block, measured
-     - 0.80%
-     - sign-off's static analysis at 45.1 mW, straps fed ideally (run 024)
+     - 0.83%
+     - sign-off's static analysis at 45.2 mW, straps fed ideally (run 026)
    * - Top level's grid and bumps
-     - 1.20%
-     - the rest of the limit, with four blocks at 45.1 mW each
+     - 1.17%
+     - the rest of the limit, with four blocks at 45.2 mW each
 
 Clocks and resets
 -----------------
@@ -165,7 +165,7 @@ Every arrival in this section is the mean over the registers of the midpoint bet
 the late arrival of the rising edge, with the 5% derates, which is how the port budgets count, and
 it names its corner and whether a sharp edge or the sign-off's BUFx4 drives the clock pin.
 
-.. list-table:: Mean clock arrival at the registers (run 024, the recovered design, both grades)
+.. list-table:: Mean clock arrival at the registers (run 026, the recovered design, both grades)
    :header-rows: 1
 
    * - Clock
@@ -175,24 +175,25 @@ it names its corner and whether a sharp edge or the sign-off's BUFx4 drives the 
      - FF, BUFx4 driving the pin
      - Release 2.0, SS and FF, sharp edge
    * - `clk`
-     - 188.3 ps
-     - 120.4 ps
-     - 216.1 ps
-     - 131.0 ps
+     - 188.5 ps
+     - 120.8 ps
+     - 217.1 ps
+     - 132.2 ps
      - 184.2 ps, 116.8 ps
    * - `reg_clk`
-     - 49.9 ps
-     - 32.4 ps
-     - 63.3 ps
-     - 38.2 ps
+     - 49.2 ps
+     - 31.7 ps
+     - 61.7 ps
+     - 37.2 ps
      - 49.2 ps, 31.7 ps
 
 The first two columns are the insertion delay that the timing models hold, and the next two are
 those of the block's sign-off, whose ports are driven by a BUFx4. The arrivals do not depend on the
-grade. The tree of `clk` was built again for release 2.1 and arrives 4.1 ps later at SS and 3.6 ps
-later at FF than release 2.0's: balance the top's tree to these figures. The input and DAC
-registers are clocked within 7 ps of the mean. The four SRAMs are clocked 25 to 38 ps ahead of the
-registers at SS and 20 to 22 ps ahead at FF, inside the block, and the models already hold that.
+grade. The tree of `clk` arrives 0.2 ps later at SS and 0.4 ps later at FF than release 2.1's
+(188.3 and 120.4 ps), and 4.3 and 4.0 ps later than release 2.0's: balance the top's tree to these
+figures. The input and DAC registers are clocked within 6 ps of the mean. The four SRAMs are clocked
+23 to 34 ps ahead of the registers at SS and 15 to 22 ps ahead at FF, inside the block, and the
+models already hold that.
 The register port clock `reg_clk` is asynchronous to `clk`. Give each `duc` instance's clock pins
 the same arrival in the top's tree, since the DAC buses of the four blocks meet at the converter
 interface.
@@ -209,11 +210,11 @@ Port budgets count from the mean arrival, as the neighbouring blocks' do, and ar
    * - `band_*`, `frame_strobe`, `scan_in[15:0]`
      - `clk`
      - input 400 ps, 0 ps
-     - input 584.2 ps, 116.8 ps
+     - input 588.5 ps, 120.8 ps
    * - `dac_*`, `scan_out[15:0]`
      - `clk`
      - output 445 ps, 0 ps
-     - output 260.8 ps, -116.8 ps
+     - output 256.5 ps, -120.8 ps
    * - `reg_req`, `reg_we`, `reg_addr`, `reg_wdata`, `scan_in[16]`
      - `reg_clk`
      - input 3300 ps, 0 ps

@@ -223,3 +223,13 @@ included). One goal, ``leakage_power_mw`` at most 0.600 mW, holds the database i
 configurations, because leakage at TT does not depend on the clock, and the power check gives
 0.571 mW for the base and 0.561 mW for the recovered design. The recovered design signs off with
 +14.1 ps of setup at SS and +9.3 ps of hold at FF at 1.25 GHz.
+
+With the SRAM's checks derated
+------------------------------
+
+The layout that the flow builds with the SRAM's setup and hold checks derated by 10% (run 026)
+recovers with the same rules and guards. Before recovery the base has RVT 68.5%, LVT 20.9% and
+SLVT 10.6% of 54,356 cells, with 0.583 mW of leakage at TT and 1.010 mW at SS; after it RVT 74.5%,
+LVT 17.4% and SLVT 8.1%, with 0.571 mW at TT and 0.935 mW at SS (SRAMs included). The power check
+gives 0.586 mW for the base and 0.574 mW for the recovered design, against the goal of 0.600 mW.
+The recovered design signs off with +12.8 ps of setup at SS and +9.3 ps of hold at FF at 1.25 GHz.

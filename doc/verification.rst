@@ -129,7 +129,7 @@ The design counts a band's FIR clamps only under its sum mask, as the reference 
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off command draws its mutants from the RTL, so each change of the RTL draws anew. On the RTL of release 2.1, with the twelve runs of the 1.125 GHz grade, all 30 mutants drawn over all modules and 19 of the 20 drawn in control logic are caught, and the runs reach every line and branch. The check set two control mutants aside by its own rule and drew others in their place (the last two rows below). The one survivor is the window read's half select (third row). An earlier draw, on the RTL at commit 1f00355, left five survivors, which the check could not try for equivalence, because it could not model a memory that the lanes' delay lines behind separate gates had become in its reading of the RTL. The table lists every mutant of both draws that was not caught. Each was repeated as a hand edit of the RTL, passed all twelve runs, and was compared with the committed RTL at every port in every cycle. None changes a value that the interface defines, so no run can catch them, and they stay listed. The design is not changed to remove a mutant. The mutant and coverage checks run on the 1.125 GHz grade only, because both grades simulate the same RTL.
+The mutant check of the sign-off command draws its mutants from the RTL, so each change of the RTL draws anew. On the RTL of release 2.1, with the twelve runs of the 1.125 GHz grade, all 30 mutants drawn over all modules and 19 of the 20 drawn in control logic are caught, and the runs reach every line and branch. The check set two control mutants aside by its own rule and drew others in their place (the last two rows below). The one survivor is the window read's half select (third row). In the recovered configurations the same check, run in run 026, also leaves the enable of band A's path clock gate stuck at 1 (first row) among the mutants over all modules, so 29 of 30 are caught there. An earlier draw, on the RTL at commit 1f00355, left five survivors, which the check could not try for equivalence, because it could not model a memory that the lanes' delay lines behind separate gates had become in its reading of the RTL. The table lists every mutant of both draws that was not caught. Each was repeated as a hand edit of the RTL, passed all twelve runs, and was compared with the committed RTL at every port in every cycle. None changes a value that the interface defines, so no run can catch them, and they stay listed. The design is not changed to remove a mutant. The mutant and coverage checks run on the 1.125 GHz grade only, because both grades simulate the same RTL.
 
 .. list-table::
    :header-rows: 1
