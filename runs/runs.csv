@@ -24,3 +24,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 023,2026-12-22,1f00355,place,-28.0,-44.3,10.7,,,11442,51985
 024,2026-12-22,a49a8cf,signoff,11.9,0.0,9.4,1,0,11728,54250
 025,2026-12-22,a8cb628,signoff,11.9,0.0,9.4,1,0,11728,54250
+026,2026-12-23,778dff6,signoff,12.8,0.0,9.3,2,0,11738,54356
