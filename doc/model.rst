@@ -115,6 +115,6 @@ The model keeps the datapath as delay lines of samples and zeroes them at reset,
 
 The SRAMs and the staged half-word are not reset in the design, and the model starts them at zero.
 
-The table of event cycles under Cycle conventions is the model's. The RTL sets each saturation flag from its own stage's registered clamp, and takes the live bus and the sum mask in that cycle (Mallorca-DUC plan, Status flags). A lone clamp is therefore visible in `STATUS` from `B(n) + 11` for the FIR, `B(n) + 20` for halfband 1, `B(n) + 22 + k` (k = 1, 3) for halfband 2, `B(n) + 34 + k` for a rotator, `B(n) + 35 + k` for the band sum and `B(n) + 45 + k` for the composite stages, where the table gives `B(n) + 21`, `B(n) + 33 + k` and `B(n) + 45 + k`. A `STATUS` read within about ten cycles of a clamp may differ from the model.
+The table of event cycles under Cycle conventions is the model's. The RTL sets each saturation flag from its own stage's registered clamp, and takes the live bus and the sum mask in that cycle (Mallorca-DUC plan, Status flags). A lone clamp is therefore visible in `STATUS` from `B(n) + 11` for the FIR, `B(n) + 20` for halfband 1, `B(n) + 22 + k` (k = 1, 3) for halfband 2, `B(n) + 34 + k` for a rotator, `B(n) + 35 + k` for the band sum, `B(n) + 40 + k` for halfband 3 and `B(n) + 45 + k` for halfband 4, where the table gives `B(n) + 21`, `B(n) + 33 + k` and `B(n) + 45 + k`. A `STATUS` read within about ten cycles of a clamp may differ from the model.
 
 The model takes the port reset as already sampled by the first synchronizer flop, so it has no notion of a flop that resolves late. The testbench places no `reg_clk` edge on a `clk` edge, so in simulation the synchronizer always samples a settled level.
